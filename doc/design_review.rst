@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, on the requirements and the
+plan alone. Each finding below has its failing case, its severity, the fix now
+in the specification (doc/plan.rst) or the reason for none, and the bench run
+or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+A finding stays open until that run passes.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Store A to word w enters bank b at cycle c and B to the same word at
+       c+3. With the table written at edge 7, B reads the word before A and
+       is wrongly suppressed.
+     - high
+     - The merged word is written at edge 6 from the delta register, so
+       exactly two stores are in flight for the 3:1 forward select.
+     - ``same_word`` (gaps 0 to 4, different byte enables)
+   * - R2
+     - A full-rate port that overflowed spends every freed slot on a marker
+       and never recovers.
+     - high
+     - The lost count rides on the next accepted store. A bank writes the
+       marker and the update in two cycles and gets no grant in the cycle
+       after. A marker goes alone only when the queue is empty.
+     - ``overflow`` (recovery and exact accounting)
+   * - R3
+     - A bank's oldest entry is on its way into the head while a younger head
+       of another bank is released, so the output is out of order.
+     - high
+     - Two-entry head FIFO refilled on the pop cycle, survivor-queue write
+       data bypassed into it, and no release while a bank holds messages with
+       an empty head.
+     - sort-order assertion in every run, ``equal_stamps`` with stalls
+   * - R4
+     - Eight heads loading on one edge each rank themselves oldest.
+     - medium
+     - A loading head is compared with the next-state value of every other
+       head.
+     - ``equal_stamps``
+   * - R5
+     - A commit during the table clear after a core reset activates ranges,
+       and a store reads a word that the clear then zeroes.
+     - medium
+     - The commit waits for the clear, and every commit now runs a clear of
+       its own before the ranges are copied (S2).
+     - ``commit`` (commit during the clear after reset)
+   * - R6
+     - After a BIST run the table is zero, so a decoder that still holds V
+       decodes the next store of V as zero.
+     - high
+     - BIST ends with a table clear, ranges disabled until the next commit,
+       and a restart message.
+     - ``mbist`` (restart, full-value first updates)
+   * - R7
+     - A frame starting right after ring reset is cut and forwarded as a
+       5-byte frame.
+     - high
+     - The node drops a frame already under way and keeps
+       ``ring_out_frame`` low until the strobe has been low once. Frames
+       starting at edge 4 or later are accepted.
+     - ``resets`` (frames on each of the first ring edges)
+   * - R8
+     - The ring copies a lost count while it changes from 0x00FF to 0x0100
+       and reads 0x01FF.
+     - medium
+     - The core loads a held snapshot register when its request synchronizer
+       fires and acknowledges one cycle later. The ring copies only that
+       register.
+     - ``snapshot``, and the crossing check of sign-off
+   * - R9
+     - A 16-bit lost count saturates during a stall of 100,000 cycles.
+     - medium
+     - None in hardware: 0xFFFF is specified as 65,535 or more, and the
+       accounting rule holds below saturation.
+     - ``lost_saturation``
+   * - R10
+     - The six macros of banks 6 and 7 in two upright columns on the east
+       edge have their shared channel closed by the die edge and the notch.
+     - high
+     - The plan's fix turned them by 90 degrees, which S3 rejects. All
+       macros stand upright in face-to-face pairs along the outer edges, with
+       a second row where the frontage does not fit.
+     - CI floorplan check (orientation, channels), global-route overflow
+   * - R11
+     - A register in the request, grant and pop loop halves intake.
+     - medium
+     - The loop stays in one cycle. Only the 8:1 data mux may be pipelined.
+     - ``workload`` (``intake_per_kcycle``), placed timing of the loop
+   * - R12
+     - The locked ``cells`` ceiling is twice the planned size.
+     - medium
+     - None: 50,000 is an estimate and the lock holds a ceiling. The count
+       is reported against 50,000.
+     - first synthesis count in runs/
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The host writes COMMIT during the 128-cycle clear and then writes its
+       next configuration. The core copies a mix of two configurations, or
+       bits that change on the copy edge.
+     - high
+     - From the COMMIT write until the synchronized acknowledge has fallen,
+       the node refuses writes to the range registers and COMMAND and sets
+       WRITE_REFUSED.
+     - ``commit`` (writes after COMMIT)
+   * - S2
+     - A commit moves a range to new addresses with the same offset. The
+       first store to a new word is compared with the old word's value, and
+       queued old messages are decoded against the new ranges.
+     - high
+     - A commit turns matching off, drains the pipelines, clears the table,
+       queues a restart behind the old messages and only then copies the
+       ranges and acknowledges.
+     - ``commit`` (remapping commit)
+   * - S3
+     - Banks 6 and 7 were planned turned by 90 degrees, which the FinFET
+       process forbids, and their M4 supply pins would run parallel to the
+       M5 straps.
+     - high
+     - Only R0, MX, MY and R180. The frontage is computed from the first
+       synthesis before the outline is frozen.
+     - CI floorplan check (orientation)
+   * - S4
+     - Overlapped BIST reads and writes hide a coupling fault between
+       neighbouring words.
+     - medium
+     - One operation per cycle, each write done before the next address is
+       read: 1,280 operation cycles.
+     - ``mbist`` (cycle count)
+   * - S5
+     - The plan both reset and did not reset the programming registers on
+       ring reset.
+     - medium
+     - Ring reset clears the request first and every programming register
+       two ring cycles later, inside the six-cycle minimum.
+     - ``resets`` (ring reset during a commit)

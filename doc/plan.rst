@@ -1,0 +1,560 @@
+Sumbawa-DTF plan
+================
+
+Sumbawa-DTF is the data-trace value filter of a multicore automotive SoC. It
+watches the stores of eight application cores, keeps the last value of every
+watched word in a 1,024-word table, and sends only the words that changed to
+the trace encoder, as timestamped 128-bit messages in global time order. The
+block is one flat ASAP7 level with 24 SRAM macros, full scan and memory BIST,
+closed at 941 ps (1.0625 GHz) at SS.
+
+This note is the specification. The ports, registers and the outcome of every
+collision are tabulated in the interface note. Numbers that the testbench and
+the reference model need are given here once.
+
+Overview
+--------
+
+Each store port feeds its own front end: capture flops at the pins, a watch
+match against ``NUM_RANGES`` shared ranges, and a 4-entry port queue. An 8x8
+crossbar moves queue heads into eight banks, one round robin per bank. A bank
+reads the last value of the word, merges the new bytes, XORs, drops a zero
+delta, writes the table and packs the message into its survivor queue. The
+ordered arbiter at the inner corner of the L emits the oldest queue head by
+timestamp, then core ID, then bank number.
+
+Configuration arrives over a daisy-chained register ring in the ``ring_clk``
+domain. A commit moves the programming registers into the core's active set
+with a four-phase handshake, and status comes back by a snapshot handshake.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module, sign-off level
+     - ``dtf``
+   * - clocks
+     - ``clk`` (core, 941 ps), ``ring_clk`` (ring, 5 ns)
+   * - resets
+     - ``rst_n`` (core), ``ring_rst_n`` (ring), both active low
+   * - timing modes
+     - ``func``, ``shift`` (clk at 10 ns), ``bist`` (clk at 941 ps)
+   * - sizing parameter
+     - ``NUM_RANGES`` (4 to 12)
+   * - ring node ID
+     - parameter ``NODE_ID``, default 8'h01
+
+Time base
+---------
+
+The timestamp ``now`` is a 40-bit counter in the core domain that counts
+every ``clk`` cycle and wraps. Core reset loads 0. If ``rst_n`` is first
+sampled high at clock edge e, the internal reset ends after edge e+1, so
+``now`` is k in the cycle that ends with edge e+2+k. Cycle numbers below
+count edges relative to a store: edge 0 is the edge that captures the store
+at the pins.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - unit
+     - work
+   * - 0
+     - ``dtf_port_in``
+     - capture valid, address bits 39:3, data, byte enables and core ID
+   * - 1
+     - ``dtf_watch``
+     - match every active range, lowest range wins, compute the table index; unwatched stores are dropped
+   * - 2
+     - ``dtf_port_queue``
+     - enter the 4-entry port queue; a store that meets a full queue is dropped and counted
+   * - 3
+     - ``dtf_xbar``
+     - per-bank round robin over the port heads, 8:1 mux into the bank entry register, stamp with ``now``
+   * - 4
+     - ``dtf_bank``
+     - table read address sampled; forward compares registered
+   * - 5
+     - ``dtf_bank``
+     - forward select, byte merge, XOR, zero test; delta register
+   * - 6
+     - ``dtf_bank``
+     - table write of the merged word; pack; message register
+   * - 7
+     - ``dtf_bank``
+     - survivor-queue write (edge 8 for the update behind a marker)
+
+A store that meets no contention therefore reaches its survivor queue 7
+cycles after the pins (8 behind a marker), against the limit of 8. Every wait
+happens ahead of the stamp, in the port queue. From the stamp on, a bank never
+stalls, so the stamp-to-queue latency is exactly 4 cycles (5 behind a marker)
+for every entry. A store presented in the cycle in which ``now`` is t and
+granted at once carries the stamp t+3.
+
+Watch match and table index
+---------------------------
+
+Range r has a 40-bit base, a 40-bit mask (1 means compared), a 10-bit offset
+and an enable bit. Address bits 2:0 never take part. A store matches range r
+when the range is enabled, matching is on (see Commit), and
+``(addr[39:3] & mask[39:3]) == (base[39:3] & mask[39:3])``. The lowest
+matching range wins. The word index is
+
+``index = (offset + (addr[12:3] & ~mask[12:3])) mod 1024``
+
+so a range of more than 1,024 words aliases onto the table. The bank is
+``index[2:0]`` and the word inside the bank ``index[9:3]``, so consecutive
+words fall in different banks. A store with no matching range is dropped at
+edge 1 and counted nowhere. A store with all byte enables low is watched and
+queued like any other, and its update is suppressed because its delta is zero.
+
+Port queue
+----------
+
+Each port has a 4-entry FIFO whose oldest entry sits in a head register that
+drives the crossbar. An entry written at edge 2 into an empty queue is the
+head during the following cycle. At each edge, with n entries before the edge:
+
+- The head leaves when the crossbar grants it.
+- A watched store from the watch stage enters if n is below 4 or the head
+  leaves at the same edge. Otherwise it is dropped: the port's pending lost
+  count increments (saturating at 0xFFFF) and the port's lost total
+  increments (saturating at 0xFFFF, read over the ring).
+- An entering store takes the pending lost count into its count field, and
+  the pending count returns to zero.
+- If no watched store arrives, a count is pending and the queue is empty
+  after this edge's departure, a marker-only entry enters instead. It goes to
+  bank p (the port number), skips the table and carries the core ID of the
+  last dropped store.
+
+For every port, accepted stores plus marker counts equal the watched stores
+presented, while no count saturates. A marker lies between the stores before
+and after the loss. A count of 0xFFFF means 65,535 or more.
+
+Crossbar
+--------
+
+For each bank b, the requesters in a cycle are the ports whose head is valid
+and maps to bank b. If bank b is ready, the first requester at or after the
+round-robin pointer of bank b (port numbers ascending, wrapping) is granted,
+its head leaves the queue, and the pointer moves to the port after it. The
+pointer does not move in a cycle without a grant. Request, round robin, grant
+and pop form one loop that stays inside one cycle, because a port that learns
+of a grant a cycle late can offer only every second cycle.
+
+Bank b is ready in a cycle when both hold:
+
+- The credit count of bank b is at most 62 (see Credits).
+- The entry register of bank b does not hold a store that carries a count,
+  since such an entry writes two messages and needs the next write slot.
+
+Credits
+-------
+
+Each bank keeps a credit count of the messages that it may still produce or
+hold, so that its survivor queue (64 entries) can never overflow. It updates
+at every edge:
+
+- plus 1 for an entry that enters the bank (store, marker-only or restart),
+  plus 2 for a store that carries a count;
+- minus 1 at edge 6 of a store whose update is suppressed (zero delta);
+- minus 1 at the edge after a message of this bank leaves on ``tr``.
+
+Messages waiting in the head registers and the output stage still count, so
+the survivor-queue macro never holds more than 64 messages.
+
+Bank
+----
+
+Every bank runs one entry per cycle through the stages above and never
+stalls. The table is one 1R1W 128x64 macro (``u_bank<b>/u_lvt``).
+
+Same-word updates. A store reads the table at its edge 4 and writes it at its
+edge 6. A read sampled on the same edge as a write returns the old word, so
+the stores that entered the bank one and two cycles earlier may not be in the
+table yet. At edge 4 the word of the new entry is compared with the words of
+the two stores ahead, and the results are registered. During the next cycle
+the old word is the newest of the merged word in the delta register (store one
+cycle ahead), the merged word held in the pack stage (two cycles ahead) and
+the table data. A store three or more cycles ahead has reached the table.
+Two ports that hit one word in one cycle are ordered by the round robin, and
+the second sees the first. Marker-only and restart entries never take part.
+
+Merge and delta. For byte i, the merged byte is the store's byte where its
+enable is set and the old byte elsewhere. The delta is merged XOR old. A zero
+delta suppresses the update. The merged word is written to the table at edge
+6 in every case.
+
+Pack. The byte mask has bit i set where delta byte i is nonzero. The nonzero
+delta bytes are packed from bit 0 upward in ascending byte order, and the
+rest of the payload is zero.
+
+Markers. A store that carries a count makes two messages with the same stamp:
+the marker at edge 7 and its update (unless suppressed) at edge 8. The
+crossbar gives the bank no grant in the cycle after such an entry, which frees
+that second write slot. A marker-only entry makes one message at edge 7.
+
+Message format
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - update (kind 0)
+     - marker (kind 1)
+     - restart (kind 2)
+   * - 127:88
+     - timestamp
+     - stamp at bank entry
+     - stamp at bank entry
+     - stamp at bank entry
+   * - 87:84
+     - core ID
+     - store's core ID
+     - core ID of the entry
+     - 0
+   * - 83:74
+     - table index
+     - word index
+     - port number
+     - 0
+   * - 73:72
+     - kind
+     - 0
+     - 1
+     - 2
+   * - 71:64
+     - byte mask
+     - nonzero delta bytes
+     - 0
+     - 0
+   * - 63:0
+     - payload
+     - packed delta bytes
+     - lost count in bits 15:0
+     - 0
+
+The core ID of a marker is that of the store it rides on, or, for a
+marker-only entry, that of the last dropped store.
+
+Ordered arbiter and output
+--------------------------
+
+Every bank has a two-entry head FIFO (head and next) at the notch corner,
+refilled in the cycle it pops. Survivor-queue write data goes straight into it
+when the queue behind it is empty. The release window W is the fixed
+stamp-to-head latency, sized for the update behind a marker:
+
+- W = 6. A message with stamp s is first eligible in the cycle in which
+  ``now`` is s+6.
+
+The arbiter keeps an age matrix over the eight heads ordered by timestamp
+(modular 40-bit compare), then core ID, then bank number. A loading head is
+compared with the next-state value of every other head, so heads that load on
+one edge are ordered too. In each cycle the oldest head is released when
+``now - stamp >= W``, unless some bank holds messages (in its survivor queue
+or on the way into its head) while its head register is empty. Any message
+still in flight was stamped later, so the output is sorted by timestamp, core
+ID and bank, and messages of one bank keep their queue order.
+
+The output is a registered valid/ready stage with a skid register, so
+``tr_ready`` reaches only a few flops. A message that has left the arbiter
+stays on ``tr_data`` until it is taken (``tr_valid`` and ``tr_ready`` high at
+an edge). One message per cycle is sustained while eligible heads exist, from
+one bank or several. A message released in the cycle in which ``now`` is t is
+on the output in the cycle in which ``now`` is t+1 when the output is empty.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - size (um)
+     - wrapper, instance
+     - BIST index
+   * - last-value table, 128 words per bank
+     - fakeregfile_128x64 (1R1W)
+     - 8
+     - 8.36 x 33.6
+     - ``dtf_sram_lvt``, ``u_bank<b>/u_lvt``
+     - 3b
+   * - survivor queue, message bits 63:0
+     - fakeregfile_64x64 (1R1W)
+     - 8
+     - 8.36 x 28.0
+     - ``dtf_sram_sq``, ``u_bank<b>/u_sq_lo``
+     - 3b+1
+   * - survivor queue, message bits 127:64
+     - fakeregfile_64x64 (1R1W)
+     - 8
+     - 8.36 x 28.0
+     - ``dtf_sram_sq``, ``u_bank<b>/u_sq_hi``
+     - 3b+2
+
+Both macros have a synchronous read: the address is sampled at the edge and
+the data is valid 218 ps later until the next read. A read sampled on the edge
+of a write to the same word returns the old word. The write mask is active
+high and always all ones here. Both macros have one timing view (typical), so
+sign-off derates them by 10%, and every figure that rests on them is an
+estimate. The kit's simulation models have the wrong ports, so the project
+has its own (``tb/fakeregfile_128x64.v``, ``tb/fakeregfile_64x64.v``), which
+carry a fault switch for the BIST test.
+
+Wrappers put the BIST muxes on the address and write pins only. The BIST
+compare taps the read data, so no mux stands on the functional read path.
+
+Macro contents are not reset. The table is cleared (every word written to
+zero, 128 cycles) after every core reset, at the end of every BIST run and
+inside every commit. Each clear is followed by one restart message (kind 2),
+which enters bank 0 at the first edge at which bank 0 is ready after the
+clear, so a decoder empties its copy of the table and the first store to
+every word emits its full value.
+
+Commit
+------
+
+The programming registers live in the ring domain. A write of COMMIT starts a
+four-phase request to the core. The core then:
+
+1. turns matching off at once, so every store whose watch stage follows is
+   dropped as unwatched;
+2. waits until the port queues, pending counts and bank pipelines are empty
+   (messages in the survivor queues may stay);
+3. clears the table (128 cycles);
+4. waits for an earlier clear or a BIST run to end, then at one edge enters
+   the restart entry into bank 0, copies every range into the active set and
+   turns matching on;
+5. raises the acknowledge at the next edge and drops it after the request
+   has fallen.
+
+If the restart entry enters bank 0 in the cycle in which ``now`` is s (its
+stamp), every store presented in that cycle or later is matched against the
+new set, and every store presented earlier and after step 1 is dropped. So a
+store uses exactly one configuration, every message of the old set comes out
+ahead of the restart, and no old message can be decoded against new ranges.
+
+From the COMMIT write until the synchronized acknowledge has fallen, the ring
+node refuses writes to the range registers and to COMMAND, and sets
+WRITE_REFUSED in STATUS. After a core reset the active set is all disabled.
+
+Register ring
+-------------
+
+A frame is 7 bytes with ``ring_in_frame`` high: node ID, command, register
+address, then 4 data bytes, low byte first. Command 8'h00 reads and 8'h01
+writes; a frame with another command, another node ID or fewer than 7 bytes is
+forwarded unchanged and does nothing here. Bytes past the seventh are
+forwarded unchanged.
+
+The node forwards every byte one ring cycle later: the byte sampled at ring
+edge k is on ``ring_out_data`` from edge k to edge k+1, with its strobe. A
+read frame for this node leaves with its 4 data bytes replaced by the
+register value at the edge that samples the first data byte. A write frame for
+this node writes at the edge that samples the last data byte and is forwarded
+unchanged. Reads are answered from ring-domain registers only, so a frame
+never waits for the core.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - contents
+   * - 8r+0
+     - RANGE_BASE_LO
+     - rw
+     - base bits 31:0 of range r
+   * - 8r+1
+     - RANGE_BASE_HI
+     - rw
+     - base bits 39:32 in bits 7:0
+   * - 8r+2
+     - RANGE_MASK_LO
+     - rw
+     - mask bits 31:0
+   * - 8r+3
+     - RANGE_MASK_HI
+     - rw
+     - mask bits 39:32 in bits 7:0
+   * - 8r+4
+     - RANGE_CONFIG
+     - rw
+     - offset in bits 9:0, enable in bit 16
+   * - 0x80
+     - COMMAND
+     - w
+     - bit 0 COMMIT, else bit 1 BIST_START; reads 0
+   * - 0x81
+     - STATUS
+     - r, w1c
+     - see below
+   * - 0x82
+     - BIST_FAIL
+     - r
+     - sticky fail bit of macro m in bit m (m = 0 to 23)
+   * - 0x84 + q
+     - LOST
+     - r
+     - lost total of port 2q in bits 15:0, port 2q+1 in bits 31:16 (q = 0 to 3)
+   * - 0x8F
+     - INFO
+     - r
+     - 16'hD7F0 in bits 31:16, ``NUM_RANGES`` in bits 7:0
+
+Ranges r of ``NUM_RANGES`` and above, unused fields and other addresses read
+0 and ignore writes. Range registers reset to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - STATUS bit
+     - name
+     - meaning
+   * - 0
+     - BUSY
+     - a command is in flight (from the COMMAND write until the synchronized acknowledge has fallen)
+   * - 1
+     - COMMIT_DONE
+     - sticky: a commit was acknowledged
+   * - 2
+     - WRITE_REFUSED
+     - sticky: a write to a range register or COMMAND came while BUSY
+   * - 3
+     - CANCELLED
+     - sticky: a core reset cancelled a command
+   * - 4
+     - CORE_IN_RESET
+     - the core domain is in reset (synchronized)
+   * - 8
+     - BIST_RUNNING
+     - snapshot: the BIST run or its clear is under way
+   * - 9
+     - BIST_DONE
+     - snapshot: the last BIST run has ended
+   * - 10
+     - BIST_PASS
+     - snapshot: the last BIST run ended with no fail bit set
+   * - 11
+     - BIST_REFUSED
+     - snapshot: the last BIST_START was refused
+
+A write to STATUS clears each sticky bit (1 to 3) whose data bit is 1.
+BIST_DONE, BIST_PASS and BIST_REFUSED are cleared by the next BIST_START.
+
+Status snapshot
+---------------
+
+BIST state, the 24 fail bits and the eight lost totals cross to the ring by a
+free-running snapshot handshake. The ring raises its request whenever the
+acknowledge is low. In the cycle in which the core's request synchronizer
+fires, the core loads all status into its own snapshot register, holds it
+until the request falls, and raises the acknowledge one cycle later. The ring
+copies only that held register, when its acknowledge synchronizer fires, so a
+changing counter cannot tear. A value read over the ring is at most about
+100 ns old.
+
+Memory BIST
+-----------
+
+BIST_START is accepted only when every active range is disabled, the port
+queues, bank pipelines, survivor queues, heads and output are empty, and no
+clear or commit is under way. Otherwise BIST_REFUSED is set and nothing else
+changes. ``dtf_mbist`` then runs March C- on all 24 macros in parallel, one
+operation per cycle, so every write completes before the next address is read:
+
+``w0; up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up r0``
+
+A 128-word macro takes 10 x 128 = 1,280 operation cycles. The 64-word
+survivor-queue macros follow the same sequence and are idle while the address
+is 64 or above. The controller broadcasts each operation with one register
+stage per bank. Each wrapper compares its own read data with the expected
+word and keeps a sticky fail bit, cleared at BIST_START. The run ends with the
+table clear and a restart message, and leaves the block as after a core
+reset: survivor queues empty, active ranges disabled until the next commit.
+The whole run, clear included, stays under 1,500 cycles against the limit of
+2,000.
+
+Clocks, resets and crossings
+----------------------------
+
+- ``clk`` clocks everything except the ring node and the programming
+  registers, which run on ``ring_clk``. In test mode a clock mux
+  (``dtf_clock_mux``) puts the ring domain on ``clk``, so every flop shifts on
+  one clock.
+- Resets are synchronous inside. Each reset port enters a two-flop
+  synchronizer (``dtf_sync``) of plain scan flops, so full scan needs no
+  asynchronous flop.
+- Ring to core: the COMMIT and BIST_START request and its command bit cross
+  by ``dtf_sync``. The active set is a qualified crossing whose enable comes
+  from the request synchronizer, and the ring holds the registers still until
+  the acknowledge has fallen.
+- Core to ring: the acknowledge, the snapshot acknowledge and the core's
+  reset state cross by ``dtf_sync``. The snapshot copy is a qualified crossing
+  whose enable comes from the snapshot acknowledge synchronizer.
+
+Resets
+------
+
+Core reset alone clears the pipelines, queues, credits, active set (all
+disabled), arbiter and output, then clears the table and emits a restart. The
+ring sees the core in reset through a synchronizer, which cancels a command in
+flight (CANCELLED). While the core is in reset, stores are ignored and
+``tr_valid`` is low.
+
+Ring reset alone clears the node, the request and then, two ring cycles
+later, every programming register. The core keeps filtering with its active
+set. A commit whose request falls this way before the copy is abandoned: the
+core finishes its clear and restart, keeps its old active set, turns matching
+on again and does not acknowledge. One whose copy is done completes normally. Because the core
+copies only while its request synchronizer is high, and that falls within
+three core cycles of the request, the copy never sees registers that are being
+cleared. While the node is in reset, ``ring_out_frame`` is low.
+
+When the node leaves reset it drops, and does not forward, a frame already
+under way, and keeps ``ring_out_frame`` low until ``ring_in_frame`` has been
+sampled low once. With edge 1 the first ring edge that samples ``ring_rst_n``
+high, a frame whose first byte is sampled at edge 4 or later is accepted and
+forwarded, and a frame with any byte sampled at edge 3 or earlier is dropped
+whole.
+
+Minimum reset lengths:
+
+- ``rst_n``: 32 core cycles (30 ns). The core's own synchronizer needs 2,
+  and the ring must see the core in reset and drop its request (2 ring
+  synchronizer cycles and 1 register, 15 ns) before the core leaves reset, so
+  that no stale request is taken as new.
+- ``ring_rst_n``: 6 ring cycles (30 ns). The synchronizer needs 2, and the
+  programming registers clear 2 cycles after the request.
+
+Both resets may be asserted together in any order. The first store accepted
+after a core reset is one presented after the following commit.
+
+DFT
+---
+
+- Full scan with 16 chains balanced within 10%. Flops are swapped to SDFH
+  and stitched by location by our own odb script. SDFH has only QN, so chains
+  invert.
+- Clock gates through ``dtf_clock_gate`` (ICG cell, test enable from
+  ``scan_en``) on the wide enabled registers: queue entries, bank stage
+  registers, head registers and the active range set.
+- Scan ports stand in the RTL with ``scan_out`` tied low until stitched.
+  ``test_mode`` selects the ring domain's clock in scan.
