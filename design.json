@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=mbist",
       "+test=mbist_fault",
-      "+test=snapshot"
+      "+test=snapshot",
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -190,8 +190,9 @@ Where requests meet
        from the cycle in which ``now`` equals the restart stamp use the new
        set.
    * - commit against the table clear
-     - A commit waits for a clear (after reset or BIST) under way, then runs
-       its own. It is acknowledged only after its restart entry has entered
+     - A commit that arrives during a clear (after reset or BIST) joins it:
+       its copy falls on that clear's restart edge, with one restart message
+       for both. It is acknowledged only after that restart entry has entered
        bank 0.
    * - writes during a commit
      - From the COMMIT write until the synchronized acknowledge has fallen,

@@ -72,10 +72,10 @@ Pipeline
      - capture valid, address bits 39:3, data, byte enables and core ID
    * - 1
      - ``dtf_watch``
-     - match every active range, lowest range wins, compute the table index; unwatched stores are dropped
+     - match every active range, lowest range wins, select its offset; unwatched stores are dropped
    * - 2
      - ``dtf_port_queue``
-     - enter the 4-entry port queue; a store that meets a full queue is dropped and counted
+     - add the table index, enter the 4-entry port queue; a store that meets a full queue is dropped and counted
    * - 3
      - ``dtf_xbar``
      - per-bank round robin over the port heads, 8:1 mux into the bank entry register, stamp with ``now``
@@ -110,7 +110,9 @@ matching range wins. The word index is
 
 ``index = (offset + (addr[12:3] & ~mask[12:3])) mod 1024``
 
-so a range of more than 1,024 words aliases onto the table. The bank is
+so a range of more than 1,024 words aliases onto the table. The range
+compare and the offset select fill edge 1, so the 10-bit add is done at edge
+2 ahead of the queue write. The bank is
 ``index[2:0]`` and the word inside the bank ``index[9:3]``, so consecutive
 words fall in different banks. A store with no matching range is dropped at
 edge 1 and counted nowhere. A store with all byte enables low is watched and
@@ -335,9 +337,8 @@ four-phase request to the core. The core then:
 2. waits until the port queues, pending counts and bank pipelines are empty
    (messages in the survivor queues may stay);
 3. clears the table (128 cycles);
-4. waits for an earlier clear or a BIST run to end, then at one edge enters
-   the restart entry into bank 0, copies every range into the active set and
-   turns matching on;
+4. at one edge enters the restart entry into bank 0, copies every range into
+   the active set and turns matching on;
 5. raises the acknowledge at the next edge and drops it after the request
    has fallen.
 
@@ -346,6 +347,12 @@ stamp), every store presented in that cycle or later is matched against the
 new set, and every store presented earlier and after step 1 is dropped. So a
 store uses exactly one configuration, every message of the old set comes out
 ahead of the restart, and no old message can be decoded against new ranges.
+
+A commit that arrives while a clear (after a core reset or a BIST run) is
+under way needs no clear of its own: matching is already off and the
+pipelines are empty, so it joins that clear, and its copy falls on that
+clear's restart edge. One that arrives during a BIST run waits for the run and
+joins its closing clear in the same way.
 
 From the COMMIT write until the synchronized acknowledge has fallen, the ring
 node refuses writes to the range registers and to COMMAND, and sets
@@ -358,7 +365,9 @@ A frame is 7 bytes with ``ring_in_frame`` high: node ID, command, register
 address, then 4 data bytes, low byte first. Command 8'h00 reads and 8'h01
 writes; a frame with another command, another node ID or fewer than 7 bytes is
 forwarded unchanged and does nothing here. Bytes past the seventh are
-forwarded unchanged.
+forwarded unchanged. A read frame for this node that ends early has its data
+bytes replaced as far as it goes, because each byte leaves one cycle after it
+arrives.
 
 The node forwards every byte one ring cycle later: the byte sampled at ring
 edge k is on ``ring_out_data`` from edge k to edge k+1, with its strobe. A
@@ -420,7 +429,8 @@ Register map
      - 16'hD7F0 in bits 31:16, ``NUM_RANGES`` in bits 7:0
 
 Ranges r of ``NUM_RANGES`` and above, unused fields and other addresses read
-0 and ignore writes. Range registers reset to 0.
+0 and ignore writes. Base and mask bits 2:0 take no part in the match, so they
+are not stored and read 0. Range registers reset to 0.
 
 .. list-table::
    :header-rows: 1
@@ -457,7 +467,10 @@ Ranges r of ``NUM_RANGES`` and above, unused fields and other addresses read
      - snapshot: the last BIST_START was refused
 
 A write to STATUS clears each sticky bit (1 to 3) whose data bit is 1.
-BIST_DONE, BIST_PASS and BIST_REFUSED are cleared by the next BIST_START.
+Every BIST_START write clears BIST_DONE, BIST_PASS and BIST_REFUSED in the
+ring's copy at once, and a refused one then sets BIST_REFUSED. The BIST bits
+are not copied while that command is BUSY, so once BUSY has fallen STATUS
+never shows BIST state from before the command.
 
 Status snapshot
 ---------------

@@ -1,0 +1,1671 @@
+module dtf_tb;
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  import dtf_model_pkg::*;
+
+  localparam bit [7:0] NODE_ID = 8'h01;
+  localparam bit [7:0] ADDR_COMMAND = 8'h80;
+  localparam bit [7:0] ADDR_STATUS = 8'h81;
+  localparam bit [7:0] ADDR_BIST_FAIL = 8'h82;
+  localparam bit [7:0] ADDR_LOST = 8'h84;
+  localparam bit [7:0] ADDR_INFO = 8'h8F;
+
+  localparam bit [39:0] REGION_A = 40'h00_1000_0000;
+  localparam bit [39:0] REGION_U = 40'h00_3000_0000;
+  localparam bit [39:0] REGION_N = 40'h00_4000_0000;
+
+  localparam int ACTION_NONE = 0;
+  localparam int ACTION_COMMIT = 1;
+  localparam int ACTION_BIST = 2;
+
+  localparam realtime RING_PERIOD = 5.0;
+  localparam realtime SNAPSHOT_AGE = 110.0;
+
+  // PINS
+  logic clk = 0;
+  logic rst_n = 0;
+  logic ring_clk = 0;
+  logic ring_rst_n = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = 0;
+  wire [15:0] scan_out;
+  logic st_valid [8];
+  logic [39:0] st_addr [8];
+  logic [63:0] st_data [8];
+  logic [7:0] st_be [8];
+  logic [3:0] st_core [8];
+  wire tr_valid;
+  wire [127:0] tr_data;
+  logic tr_ready = 0;
+  logic [7:0] ring_in_data = 0;
+  logic ring_in_frame = 0;
+  wire [7:0] ring_out_data;
+  wire ring_out_frame;
+
+`define DTF_PORT(p) \
+    .st``p``_valid(st_valid[p]), \
+    .st``p``_addr(st_addr[p]), \
+    .st``p``_data(st_data[p]), \
+    .st``p``_be(st_be[p]), \
+    .st``p``_core(st_core[p]),
+
+  dtf dut (
+    `DTF_PORT(0)
+    `DTF_PORT(1)
+    `DTF_PORT(2)
+    `DTF_PORT(3)
+    `DTF_PORT(4)
+    `DTF_PORT(5)
+    `DTF_PORT(6)
+    `DTF_PORT(7)
+    .tr_valid(tr_valid),
+    .tr_data(tr_data),
+    .tr_ready(tr_ready),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .clk(clk),
+    .rst_n(rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+`undef DTF_PORT
+
+  // RUN STATE
+  string test_name;
+  real period_ns;
+  int unsigned seed;
+  int unsigned random_state;
+  int num_ranges;
+  dtf_scoreboard scoreboard;
+
+  function automatic void bench_fail(string text);
+    $display("BENCH FAIL: %s (test %s, time %0.3f ns, core cycle %0d)", text, test_name, $realtime,
+             scoreboard == null ? -1 : scoreboard.live.now);
+    $finish;
+  endfunction
+
+  function automatic void section(string text);
+    $display("%s at %0.1f ns (cycle %0d): %s", test_name, $realtime, scoreboard.live.now, text);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int unsigned pick(int unsigned limit);
+    return next_random() % limit;
+  endfunction
+
+  function automatic bit chance(int unsigned percent);
+    return pick(100) < percent;
+  endfunction
+
+  function automatic bit [63:0] random_word();
+    return {next_random(), next_random()};
+  endfunction
+
+  // CLOCKS
+  // The ring clock is offset by a value that is not a multiple of 500 fs, so its edges never meet a core edge.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #(1.234567);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // CORE SAMPLER
+  typedef enum int {CORE_RUN, CORE_ASSERT1, CORE_ASSERT2, CORE_HELD, CORE_RELEASE} core_state_t;
+  core_state_t core_state = CORE_RUN;
+  bit started = 0;
+  longint handshakes = 0;
+
+  function automatic bit core_running();
+    return started && core_state == CORE_RUN;
+  endfunction
+
+  always @(posedge clk) begin
+    port_pins_t pins;
+    bit valid;
+    bit ready;
+    bit [127:0] data;
+    bit reset_low;
+    for (int p = 0; p < 8; p++)
+      pins[p] = {st_valid[p], st_addr[p], st_data[p], st_be[p], st_core[p]};
+    valid = tr_valid;
+    ready = tr_ready;
+    data = tr_data;
+    reset_low = !rst_n;
+    if (scoreboard != null) begin
+      case (core_state)
+        CORE_RUN: begin
+          if (started) begin
+            scoreboard.clock_edge(pins, valid, ready, data, $realtime);
+            if (valid && ready)
+              handshakes++;
+          end
+          if (reset_low)
+            core_state = CORE_ASSERT1;
+        end
+        CORE_ASSERT1: begin
+          if (started)
+            scoreboard.clock_edge(pins, valid, ready, data, $realtime);
+          core_state = CORE_ASSERT2;
+        end
+        CORE_ASSERT2: begin
+          if (started)
+            scoreboard.last_edge(valid, ready, data);
+          scoreboard.core_reset();
+          believed = '0;
+          started = 1;
+          core_state = CORE_HELD;
+        end
+        CORE_HELD: begin
+          if (valid)
+            bench_fail("tr_valid high while the core is in reset");
+          if (!reset_low)
+            core_state = CORE_RELEASE;
+        end
+        CORE_RELEASE: begin
+          if (valid)
+            bench_fail("tr_valid high while the core is in reset");
+          core_state = CORE_RUN;
+        end
+      endcase
+      if (scoreboard.error != "")
+        bench_fail(scoreboard.error);
+    end
+  end
+
+  // RING MONITOR
+  // The monitor follows the node: byte k in, byte k out at the next edge, frames cut by a reset dropped whole.
+  typedef struct {
+    int start;
+    bit accepted;
+    bit [7:0] in_bytes [16];
+    bit [7:0] out_bytes [16];
+    realtime data_time;
+  } ring_frame_t;
+
+  ring_frame_t ring_done [int];
+  ring_frame_t ring_current;
+  longint ring_edge = 0;
+  bit ring_sample_1 = 1;
+  bit ring_sample_2 = 1;
+  bit ring_known = 0;
+  bit ring_low_seen = 0;
+  longint ring_release_edge = 0;
+  bit node_reset_before = 0;
+  bit expect_valid = 0;
+  bit expect_frame = 0;
+  bit expect_replace = 0;
+  bit [7:0] expect_data;
+  int expect_position;
+  bit ring_armed = 0;
+  bit frame_active = 0;
+  int frame_position;
+
+  function automatic void ring_finish();
+    ring_done[ring_current.start] = ring_current;
+    frame_active = 0;
+  endfunction
+
+  always @(posedge ring_clk) begin
+    bit in_frame;
+    bit [7:0] in_data;
+    bit out_frame;
+    bit [7:0] out_data;
+    bit sample;
+    bit node_reset;
+    ring_edge++;
+    in_frame = ring_in_frame;
+    in_data = ring_in_data;
+    out_frame = ring_out_frame;
+    out_data = ring_out_data;
+    sample = ring_rst_n;
+
+    // output of the previous edge
+    if (ring_known && expect_valid) begin
+      if (node_reset_before) begin
+        if (out_frame)
+          bench_fail("ring_out_frame high while the ring node is in reset");
+      end else if (out_frame != expect_frame) begin
+        bench_fail($sformatf("ring_out_frame %0d, expected %0d (ring edge %0d)", out_frame, expect_frame, ring_edge));
+      end else if (expect_frame) begin
+        if (expect_position < 16)
+          ring_current.out_bytes[expect_position] = out_data;
+        if (!expect_replace && out_data != expect_data)
+          bench_fail($sformatf("ring byte %0d forwarded as %02h, sent %02h", expect_position, out_data,
+                               expect_data));
+      end
+    end
+
+    // node at this edge
+    if (!sample && !ring_low_seen)
+      ring_low_seen = 1;
+    if (sample && !ring_sample_1)
+      ring_release_edge = ring_edge;
+    node_reset = !ring_sample_2 && ring_low_seen;
+    if (node_reset) begin
+      ring_known = 1;
+      ring_armed = 0;
+    end
+    node_reset_before = node_reset;
+    if (in_frame) begin
+      if (!frame_active) begin
+        frame_active = 1;
+        frame_position = 0;
+        ring_current.start = int'(ring_edge);
+        ring_current.accepted = !node_reset && ring_armed && ring_known;
+        ring_current.data_time = 0;
+      end else begin
+        frame_position++;
+      end
+      if (node_reset)
+        ring_current.accepted = 0;
+      if (frame_position < 16)
+        ring_current.in_bytes[frame_position] = in_data;
+      if (frame_position == 3)
+        ring_current.data_time = $realtime;
+      expect_frame = ring_current.accepted;
+      expect_data = in_data;
+      expect_position = frame_position;
+      expect_replace = ring_current.accepted && frame_position >= 3 && frame_position <= 6 &&
+                       ring_current.in_bytes[0] == NODE_ID && ring_current.in_bytes[1] == 8'h00;
+    end else begin
+      if (!node_reset)
+        ring_armed = 1;
+      if (frame_active)
+        ring_finish();
+      expect_frame = 0;
+    end
+    expect_valid = ring_known;
+    ring_sample_2 = ring_sample_1;
+    ring_sample_1 = sample;
+  end
+
+  // RING DRIVER
+  bit [31:0] shadow [256];
+  range_set_t believed;
+  bit quiet = 0;
+  range_set_t quiet_set;
+  realtime quiet_until = 0;
+  longint last_write_now;
+  semaphore ring_lock;
+
+  function automatic bit [31:0] register_mask(int address);
+    if (address >= 8 * num_ranges)
+      return 0;
+    case (address % 8)
+      0, 2: return 32'hFFFF_FFF8;
+      1, 3: return 32'h0000_00FF;
+      4: return 32'h0001_03FF;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic range_set_t shadow_set();
+    range_set_t set;
+    set = '0;
+    for (int r = 0; r < num_ranges && r < MAX_RANGES; r++) begin
+      set[r].base = {shadow[8*r+1][7:0], shadow[8*r]};
+      set[r].mask = {shadow[8*r+3][7:0], shadow[8*r+2]};
+      set[r].offset = shadow[8*r+4][9:0];
+      set[r].enable = shadow[8*r+4][16];
+    end
+    return set;
+  endfunction
+
+  event last_byte_driven;
+  event write_edge;
+  longint write_count = 0;
+
+  task automatic ring_send(input bit [7:0] bytes [], input int action, output ring_frame_t frame,
+                           input bit immediate = 0);
+    int start;
+    int waited;
+    ring_lock.get();
+    if (!immediate)
+      @(negedge ring_clk);
+    start = int'(ring_edge) + 1;
+    for (int i = 0; i < bytes.size(); i++) begin
+      ring_in_frame = 1;
+      ring_in_data = bytes[i];
+      if (i == 4 && action == ACTION_COMMIT) begin
+        quiet_set = believed;
+        quiet_until = 1.0e12;
+        quiet = 1;
+      end
+      if (i == 6) begin
+        -> last_byte_driven;
+        @(posedge ring_clk);
+        -> write_edge;
+        write_count++;
+        last_write_now = scoreboard.live.now;
+        if (action == ACTION_COMMIT) begin
+          scoreboard.note_commit(shadow_set());
+          quiet_until = $realtime + 25 * period_ns;
+        end
+        if (action == ACTION_BIST)
+          scoreboard.note_bist();
+      end
+      @(negedge ring_clk);
+    end
+    ring_in_frame = 0;
+    ring_in_data = 0;
+    waited = 0;
+    while (!ring_done.exists(start)) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 4)
+        bench_fail($sformatf("ring frame from edge %0d never ended in the monitor", start));
+    end
+    frame = ring_done[start];
+    ring_done.delete(start);
+    @(negedge ring_clk);
+    ring_lock.put();
+  endtask
+
+  task automatic ring_read(input bit [7:0] address, output bit [31:0] value, output realtime when);
+    bit [7:0] bytes [];
+    ring_frame_t frame;
+    bytes = new[7];
+    bytes = '{NODE_ID, 8'h00, address, 8'hA5, 8'h5A, 8'hC3, 8'h3C};
+    ring_send(bytes, ACTION_NONE, frame);
+    if (!frame.accepted)
+      bench_fail($sformatf("read frame of address %02h was not forwarded", address));
+    value = {frame.out_bytes[6], frame.out_bytes[5], frame.out_bytes[4], frame.out_bytes[3]};
+    when = frame.data_time;
+  endtask
+
+  // A read of a range register, INFO, or an unused address is checked against the shadow.
+  task automatic ring_check(input bit [7:0] address);
+    bit [31:0] value;
+    bit [31:0] expected;
+    realtime when;
+    ring_read(address, value, when);
+    if (address == ADDR_INFO)
+      expected = {16'hD7F0, 8'h00, 8'(num_ranges)};
+    else if (address < 8'h80)
+      expected = shadow[address] & register_mask(int'(address));
+    else
+      expected = 0;
+    if (value != expected)
+      bench_fail($sformatf("register %02h reads %08h, expected %08h", address, value, expected));
+  endtask
+
+  // A write while the node is idle is taken; refused says that BUSY is known to be set.
+  task automatic ring_write(input bit [7:0] address, input bit [31:0] value, input int action = ACTION_NONE,
+                            input bit refused = 0);
+    bit [7:0] bytes [];
+    ring_frame_t frame;
+    bytes = new[7];
+    bytes = '{NODE_ID, 8'h01, address, value[7:0], value[15:8], value[23:16], value[31:24]};
+    ring_send(bytes, refused ? ACTION_NONE : action, frame);
+    if (!frame.accepted)
+      bench_fail($sformatf("write frame of address %02h was not forwarded", address));
+    if (!refused && address < 8'h80)
+      shadow[address] = value & register_mask(int'(address));
+  endtask
+
+  task automatic read_status(output bit [31:0] value);
+    realtime when;
+    ring_read(ADDR_STATUS, value, when);
+    if (value[31:12] != 0 || value[7:5] != 0)
+      bench_fail($sformatf("STATUS %08h has reserved bits set", value));
+  endtask
+
+  // CONFIGURATION
+  function automatic range_t make_range(bit [39:0] base, int words_log2, int offset);
+    range_t range;
+    range.enable = 1;
+    range.base = base;
+    range.mask = 40'hFF_FFFF_FFFF << (words_log2 + 3);
+    range.offset = 10'(offset);
+    return range;
+  endfunction
+
+  function automatic bit watched_by(range_set_t set, bit [39:0] addr);
+    for (int r = 0; r < MAX_RANGES; r++)
+      if (match_range(set[r], addr))
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic program_set(range_set_t set);
+    for (int r = 0; r < num_ranges; r++) begin
+      bit [31:0] words [5];
+      words[0] = set[r].base[31:0];
+      words[1] = {24'h0, set[r].base[39:32]};
+      words[2] = set[r].mask[31:0];
+      words[3] = {24'h0, set[r].mask[39:32]};
+      words[4] = {15'h0, set[r].enable, 6'h0, set[r].offset};
+      for (int i = 0; i < 5; i++)
+        if (shadow[8*r+i] != (words[i] & register_mask(8*r+i)))
+          ring_write(8'(8*r+i), words[i]);
+    end
+  endtask
+
+  task automatic wait_settled(int limit, string what);
+    int cycles;
+    cycles = 0;
+    while (!scoreboard.settled() || !core_running()) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > limit)
+        bench_fail($sformatf("%s: output not settled after %0d cycles (%0d messages held, %0d restarts pending)",
+                             what, limit, scoreboard.live.held(), scoreboard.pending.size()));
+    end
+  endtask
+
+  task automatic wait_restarts(int limit, string what);
+    int cycles;
+    cycles = 0;
+    while (scoreboard.pending.size() > 0 || !core_running()) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > limit)
+        bench_fail($sformatf("%s: restart message missing after %0d cycles", what, limit));
+    end
+  endtask
+
+  task automatic wait_not_busy(output bit [31:0] status);
+    int reads;
+    reads = 0;
+    do begin
+      read_status(status);
+      reads++;
+      if (reads > 60)
+        bench_fail($sformatf("STATUS BUSY never cleared (%08h)", status));
+    end while (status[0]);
+  endtask
+
+  task automatic commit_start(range_set_t set);
+    program_set(set);
+    ring_write(ADDR_COMMAND, 32'h1, ACTION_COMMIT);
+  endtask
+
+  task automatic commit_finish(range_set_t set, bit wait_output = 1);
+    bit [31:0] status;
+    wait_not_busy(status);
+    if (!status[1] || status[3])
+      bench_fail($sformatf("commit ended with STATUS %08h", status));
+    ring_write(ADDR_STATUS, 32'h0000_000E);
+    believed = set;
+    if (wait_output)
+      wait_restarts(4000, "commit");
+  endtask
+
+  task automatic commit(range_set_t set, bit wait_output = 1);
+    commit_start(set);
+    commit_finish(set, wait_output);
+  endtask
+
+  // TRAFFIC
+  // A generator that a test steers through these variables; direct-drive tests leave it off.
+  bit traffic_on = 0;
+  int traffic_rate = 0;
+  bit [39:0] pool [$];
+  int data_mode = 0;
+  int be_mode = 0;
+  bit [63:0] last_value [bit [39:0]];
+
+  function automatic void clear_pins();
+    for (int p = 0; p < 8; p++) begin
+      st_valid[p] = 0;
+      st_addr[p] = 0;
+      st_data[p] = 0;
+      st_be[p] = 0;
+      st_core[p] = 4'(p);
+    end
+  endfunction
+
+  function automatic bit [7:0] random_enables();
+    case (pick(8))
+      0: return 8'hFF;
+      1: return 8'h00;
+      2: return 8'h0F;
+      3: return 8'hF0;
+      4: return 8'(1 << pick(8));
+      default: return 8'(next_random());
+    endcase
+  endfunction
+
+  function automatic bit [63:0] make_data(bit [39:0] word_addr);
+    bit [63:0] value;
+    bit [63:0] old;
+    old = last_value.exists(word_addr) ? last_value[word_addr] : 0;
+    case (data_mode)
+      1: value = chance(80) ? old : random_word();
+      2: begin
+        value = random_word();
+        for (int i = 0; i < 8; i++)
+          if (chance(40))
+            value[8*i +: 8] = old[8*i +: 8];
+      end
+      3: value = old + 64'h0001_0000_0001;
+      default: value = random_word();
+    endcase
+    last_value[word_addr] = value;
+    return value;
+  endfunction
+
+  task automatic traffic_loop();
+    forever begin
+      @(negedge clk);
+      if (quiet && $realtime > quiet_until)
+        quiet = 0;
+      if (traffic_on) begin
+        for (int p = 0; p < 8; p++) begin
+          bit [39:0] addr;
+          st_valid[p] = 0;
+          if (pool.size() == 0 || !chance(traffic_rate))
+            continue;
+          addr = pool[pick(pool.size())] | 40'(pick(8));
+          if (quiet && watched_by(quiet_set, addr))
+            continue;
+          st_valid[p] = 1;
+          st_addr[p] = addr;
+          st_be[p] = be_mode == 1 ? random_enables() : 8'hFF;
+          st_data[p] = make_data({addr[39:3], 3'b0});
+          st_core[p] = 4'(p);
+        end
+      end
+    end
+  endtask
+
+  task automatic traffic_stop();
+    traffic_on = 0;
+    @(negedge clk);
+    clear_pins();
+  endtask
+
+  // tr_ready: 0 always high, 1 random at ready_percent, 2 held low, 3 random runs of high and low
+  int ready_mode = 0;
+  int ready_percent = 100;
+
+  task automatic ready_loop();
+    int run;
+    run = 0;
+    forever begin
+      @(negedge clk);
+      case (ready_mode)
+        0: tr_ready = 1;
+        1: tr_ready = chance(ready_percent);
+        2: tr_ready = 0;
+        default: begin
+          if (run == 0) begin
+            tr_ready = chance(ready_percent);
+            run = 1 + pick(tr_ready ? 24 : 12);
+          end
+          run--;
+        end
+      endcase
+    end
+  endtask
+
+  function automatic bit [39:0] address_of(bit [39:0] region, int word);
+    return region + 40'(word) * 8;
+  endfunction
+
+  function automatic void pool_region(bit [39:0] region, int first_word, int words);
+    for (int w = 0; w < words; w++)
+      pool.push_back(address_of(region, first_word + w));
+  endfunction
+
+  task automatic idle_cycles(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // RESETS
+  task automatic core_reset(int cycles = 32);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic ring_reset(int cycles = 6);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (cycles) @(negedge ring_clk);
+    ring_rst_n = 1;
+    for (int i = 0; i < 256; i++)
+      shadow[i] = 0;
+  endtask
+
+  task automatic start_up();
+    bit [31:0] info;
+    realtime when;
+    clear_pins();
+    rst_n = 0;
+    ring_rst_n = 0;
+    ready_mode = 0;
+    repeat (8) @(negedge ring_clk);
+    ring_rst_n = 1;
+    repeat (3) @(negedge clk);
+    rst_n = 1;
+    repeat (4) @(negedge ring_clk);
+    ring_read(ADDR_INFO, info, when);
+    num_ranges = int'(info[7:0]);
+    if (info[31:16] != 16'hD7F0 || info[15:8] != 0 || num_ranges < 4 || num_ranges > 12)
+      bench_fail($sformatf("INFO reads %08h", info));
+    $display("INFO %08h: %0d ranges", info, num_ranges);
+    wait_settled(2000, "reset restart");
+  endtask
+
+  function automatic range_set_t set_a(int offset = 0);
+    range_set_t set;
+    set = '0;
+    set[0] = make_range(REGION_A, 10, offset);
+    return set;
+  endfunction
+
+  // Lost totals must equal the model once the snapshot has caught up.
+  task automatic check_lost_exact();
+    #(4 * SNAPSHOT_AGE);
+    for (int q = 0; q < 4; q++) begin
+      bit [31:0] value;
+      realtime when;
+      ring_read(8'(ADDR_LOST + q), value, when);
+      if (value != {scoreboard.live.lost[2*q+1], scoreboard.live.lost[2*q]})
+        bench_fail($sformatf("LOST %0d reads %08h, model %04h%04h", q, value, scoreboard.live.lost[2*q+1],
+                             scoreboard.live.lost[2*q]));
+    end
+  endtask
+
+  task automatic finish_run();
+    traffic_stop();
+    ready_mode = 0;
+    wait_settled(6000, "end of run");
+    idle_cycles(30);
+    if (!scoreboard.settled() || tr_valid)
+      bench_fail("output not idle at the end of the run");
+    check_lost_exact();
+    $display("messages %0d, restarts %0d, markers %0d, rollbacks %0d, max queue wait %0d", scoreboard.taken_total,
+             scoreboard.restarts_seen, scoreboard.marker_messages, scoreboard.rollbacks, scoreboard.live.max_wait);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // DIRECT DRIVE
+  longint sequence_number = 0;
+  longint presented [8];
+
+  function automatic bit [63:0] unique_value(int port);
+    sequence_number++;
+    return {4'(port + 1), 60'(sequence_number * 64'h9E37_79B9_7F4A_7C15 >> 4) | 60'h1};
+  endfunction
+
+  function automatic void drive_store(int port, int index, bit [63:0] data, bit [7:0] enables, int core = -1);
+    st_valid[port] = 1;
+    st_addr[port] = address_of(REGION_A, index) | 40'(pick(8));
+    st_data[port] = data;
+    st_be[port] = enables;
+    st_core[port] = core < 0 ? 4'(port) : 4'(core);
+    presented[port]++;
+  endfunction
+
+  // WORKLOAD
+  task automatic test_workload();
+    bit [63:0] value [1024];
+    longint first;
+    longint last;
+    commit(set_a());
+    for (int i = 0; i < 1024; i++)
+      value[i] = 0;
+    first = 0;
+    last = 0;
+    for (int cycle = 0; cycle < 3000; cycle++) begin
+      @(negedge clk);
+      if (cycle == 1000)
+        first = scoreboard.live.accepted_total;
+      if (cycle == 2000)
+        last = scoreboard.live.accepted_total;
+      for (int p = 0; p < 8; p++) begin
+        int index;
+        index = 8 * pick(128) + (p + cycle) % 8;
+        if (chance(6))
+          value[index] = random_word();
+        drive_store(p, index, value[index], 8'hFF);
+      end
+    end
+    @(negedge clk);
+    clear_pins();
+    $display("FIGURE intake_per_kcycle %0d", last - first);
+    if (last - first < 8000)
+      bench_fail($sformatf("intake %0d stores per 1,000 cycles, below 8,000", last - first));
+    if (scoreboard.live.max_wait != 0)
+      bench_fail($sformatf("a store without contention waited %0d cycles", scoreboard.live.max_wait));
+  endtask
+
+  // SATURATION
+  task automatic test_saturate();
+    longint first;
+    longint count;
+    commit(set_a());
+    ready_mode = 2;
+    for (int cycle = 0; cycle < 60; cycle++) begin
+      @(negedge clk);
+      for (int p = 0; p < 8; p++)
+        drive_store(p, 8 * cycle + (p + cycle) % 8, unique_value(p), 8'hFF);
+    end
+    @(negedge clk);
+    clear_pins();
+    idle_cycles(30);
+    ready_mode = 0;
+    first = handshakes;
+    while (handshakes == first)
+      @(negedge clk);
+    first = handshakes;
+    repeat (400) @(negedge clk);
+    count = handshakes - first;
+    $display("FIGURE emit_per_kcycle %0d", count * 1000 / 400);
+    if (count < 400)
+      bench_fail($sformatf("%0d messages in 400 cycles with every head eligible", count));
+    wait_settled(1000, "saturation");
+
+    // one bank alone
+    ready_mode = 2;
+    for (int cycle = 0; cycle < 60; cycle++) begin
+      @(negedge clk);
+      drive_store(cycle % 8, 8 * cycle + 3, unique_value(cycle % 8), 8'hFF);
+    end
+    @(negedge clk);
+    clear_pins();
+    idle_cycles(30);
+    ready_mode = 0;
+    first = handshakes;
+    while (handshakes == first)
+      @(negedge clk);
+    first = handshakes;
+    repeat (50) @(negedge clk);
+    if (handshakes - first < 50)
+      bench_fail($sformatf("%0d messages in 50 cycles from one bank", handshakes - first));
+
+    // overload with random stalls
+    pool.delete();
+    pool_region(REGION_A, 0, 1024);
+    data_mode = 0;
+    be_mode = 1;
+    traffic_rate = 30;
+    traffic_on = 1;
+    ready_mode = 1;
+    ready_percent = 70;
+    idle_cycles(1500);
+    traffic_stop();
+  endtask
+
+  // SAME-WORD UPDATES
+  task automatic test_same_word();
+    int words [6] = '{5, 13, 21, 6, 14, 22};
+    bit [63:0] value;
+    commit(set_a());
+    ready_mode = 0;
+
+    // one or two ports, gaps of 0 to 4 cycles
+    for (int round = 0; round < 300; round++) begin
+      int gap;
+      int first_port;
+      gap = round % 5;
+      @(negedge clk);
+      clear_pins();
+      first_port = pick(8);
+      value = random_word();
+      drive_store(first_port, words[pick(3) == 0 ? 1 : 0], value, random_enables());
+      if (chance(50)) begin
+        int second_port;
+        second_port = (first_port + 1 + pick(7)) % 8;
+        value[31:0] = next_random();
+        drive_store(second_port, words[pick(4)], value, random_enables());
+      end
+      repeat (gap) begin
+        @(negedge clk);
+        clear_pins();
+      end
+    end
+
+    // two ports on one word in one cycle
+    for (int round = 0; round < 60; round++) begin
+      int first_port;
+      int second_port;
+      @(negedge clk);
+      clear_pins();
+      first_port = pick(8);
+      second_port = (first_port + 1 + pick(7)) % 8;
+      drive_store(first_port, words[0], random_word(), round % 2 == 1 ? 8'h0F : 8'hFF);
+      drive_store(second_port, words[0], random_word(), round % 2 == 1 ? 8'hF0 : 8'h3C);
+      repeat (round % 5) begin
+        @(negedge clk);
+        clear_pins();
+      end
+    end
+    @(negedge clk);
+    clear_pins();
+
+    // random traffic on six words of two banks
+    pool.delete();
+    foreach (words[i])
+      pool.push_back(address_of(REGION_A, words[i]));
+    data_mode = 2;
+    be_mode = 1;
+    traffic_rate = 35;
+    traffic_on = 1;
+    ready_mode = 1;
+    ready_percent = 75;
+    idle_cycles(2000);
+    traffic_stop();
+  endtask
+
+  // QUEUE OVERFLOW
+  task automatic test_overflow();
+    longint dropped_before;
+    commit(set_a());
+    for (int p = 0; p < 8; p++)
+      presented[p] = 0;
+
+    // ports 0, 1 on bank 3 and 2, 3 on bank 5, every cycle, with an output stall inside
+    for (int cycle = 0; cycle < 300; cycle++) begin
+      @(negedge clk);
+      clear_pins();
+      ready_mode = cycle >= 100 && cycle < 220 ? 2 : 0;
+      drive_store(0, 8 * (cycle % 64) + 3, unique_value(0), 8'hFF);
+      drive_store(1, 8 * (64 + cycle % 64) + 3, unique_value(1), 8'hFF);
+      if (cycle < 250 + 0) begin
+        drive_store(2, 8 * (cycle % 64) + 5, unique_value(2), 8'hFF);
+        if (cycle < 240 + cycle % 3)
+          drive_store(3, 8 * (64 + cycle % 64) + 5, unique_value(3), 8'hFF, cycle % 2 == 1 ? 11 : 3);
+      end
+      for (int p = 4; p < 8; p++)
+        if (chance(20))
+          drive_store(p, 8 * pick(128) + p, unique_value(p), 8'hFF);
+    end
+    ready_mode = 0;
+
+    // port 0 keeps storing every cycle, now to every bank in turn
+    dropped_before = 0;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(negedge clk);
+      clear_pins();
+      if (cycle == 200)
+        dropped_before = scoreboard.live.dropped[0];
+      drive_store(0, 8 * pick(128) + cycle % 8, unique_value(0), 8'hFF);
+    end
+    @(negedge clk);
+    clear_pins();
+    if (scoreboard.live.dropped[0] != dropped_before)
+      bench_fail($sformatf("port 0 still dropped stores %0d cycles after its bank drained",
+                           scoreboard.live.dropped[0] - dropped_before));
+    wait_settled(4000, "overflow drain");
+
+    // accounting from the output alone
+    for (int p = 0; p < 8; p++) begin
+      longint updates;
+      updates = scoreboard.updates_of_core[p] + (p == 3 ? scoreboard.updates_of_core[11] : 0);
+      $display("port %0d: presented %0d, updates %0d, marker counts %0d", p, presented[p], updates,
+               scoreboard.markers_of_port[p]);
+      if (updates + scoreboard.markers_of_port[p] != presented[p])
+        bench_fail($sformatf("port %0d: updates %0d + marker counts %0d != %0d stores presented", p, updates,
+                             scoreboard.markers_of_port[p], presented[p]));
+      if (scoreboard.markers_of_port[p] != longint'(scoreboard.live.lost[p]))
+        bench_fail($sformatf("port %0d: marker counts %0d, lost total %0d", p, scoreboard.markers_of_port[p],
+                             scoreboard.live.lost[p]));
+    end
+    if (scoreboard.markers_of_port[0] == 0 || scoreboard.markers_of_port[2] == 0)
+      bench_fail("the overflow run lost no store");
+    if (scoreboard.live.marker_only_entries == 0)
+      bench_fail("the overflow run made no marker-only entry");
+    $display("marker-only entries %0d", scoreboard.live.marker_only_entries);
+  endtask
+
+  // LOST-COUNT SATURATION
+  task automatic test_lost_saturation();
+    bit [31:0] value;
+    realtime when;
+    longint dropped_before;
+    commit(set_a());
+    for (int p = 0; p < 8; p++)
+      presented[p] = 0;
+    ready_mode = 2;
+    for (int cycle = 0; cycle < 65800; cycle++) begin
+      @(negedge clk);
+      st_valid[5] = 1;
+      st_addr[5] = address_of(REGION_A, 8 * (cycle % 128) + 1);
+      st_data[5] = 64'(cycle) + 64'h1_0000;
+      st_be[5] = 8'hFF;
+      st_core[5] = 4'd5;
+      st_valid[2] = cycle % 7 == 0;
+      st_addr[2] = address_of(REGION_A, 8 * (cycle % 128) + 6);
+      st_data[2] = 64'(cycle) + 64'h2_0000;
+      st_be[2] = 8'hFF;
+      st_core[2] = 4'd2;
+    end
+    @(negedge clk);
+    clear_pins();
+    if (scoreboard.live.lost[5] != 16'hFFFF || scoreboard.live.pending[5] != 16'hFFFF)
+      bench_fail("model: port 5 did not saturate");
+    #(4 * SNAPSHOT_AGE);
+    ring_read(8'(ADDR_LOST + 2), value, when);
+    if (value != {16'hFFFF, scoreboard.live.lost[4]})
+      bench_fail($sformatf("LOST 2 reads %08h under the stall, expected FFFF%04h", value, scoreboard.live.lost[4]));
+    ring_read(8'(ADDR_LOST + 1), value, when);
+    if (value != {scoreboard.live.lost[3], scoreboard.live.lost[2]})
+      bench_fail($sformatf("LOST 1 reads %08h under the stall, expected %04h%04h", value, scoreboard.live.lost[3],
+                           scoreboard.live.lost[2]));
+
+    // recovery
+    ready_mode = 0;
+    dropped_before = 0;
+    for (int cycle = 0; cycle < 600; cycle++) begin
+      @(negedge clk);
+      clear_pins();
+      if (cycle == 300)
+        dropped_before = scoreboard.live.dropped[5];
+      drive_store(5, 8 * pick(128) + cycle % 8, unique_value(5), 8'hFF);
+    end
+    @(negedge clk);
+    clear_pins();
+    if (scoreboard.live.dropped[5] != dropped_before)
+      bench_fail("port 5 did not recover after the stall");
+    wait_settled(4000, "saturation drain");
+    if (scoreboard.markers_of_port[5] < 64'hFFFF)
+      bench_fail($sformatf("port 5 marker counts %0d, below 0xFFFF", scoreboard.markers_of_port[5]));
+  endtask
+
+  // EQUAL STAMPS
+  task automatic test_equal_stamps();
+    commit(set_a());
+    ready_mode = 3;
+    ready_percent = 60;
+    for (int round = 0; round < 120; round++) begin
+      int banks [8];
+      @(negedge clk);
+      clear_pins();
+      for (int b = 0; b < 8; b++)
+        banks[b] = b;
+      for (int i = 7; i > 0; i--) begin
+        int j;
+        int keep;
+        j = pick(i + 1);
+        keep = banks[i];
+        banks[i] = banks[j];
+        banks[j] = keep;
+      end
+      for (int p = 0; p < 8; p++)
+        drive_store(p, 8 * pick(128) + banks[p], unique_value(p), 8'hFF, round % 3 == 0 ? p : pick(16));
+      @(negedge clk);
+      clear_pins();
+      idle_cycles(pick(14));
+    end
+    @(negedge clk);
+    ready_mode = 0;
+    wait_settled(4000, "equal stamps");
+
+    // an isolated store is on tr in the cycle after its window
+    scoreboard.appear_latency.delete();
+    for (int round = 0; round < 24; round++) begin
+      @(negedge clk);
+      drive_store(round % 8, 8 * pick(128) + pick(8), unique_value(round % 8), 8'hFF);
+      @(negedge clk);
+      clear_pins();
+      idle_cycles(16);
+    end
+    if (scoreboard.appear_latency.size() != 24)
+      bench_fail($sformatf("%0d messages for 24 isolated stores", scoreboard.appear_latency.size()));
+    foreach (scoreboard.appear_latency[i])
+      if (scoreboard.appear_latency[i] != WINDOW + 1)
+        bench_fail($sformatf("isolated message on tr %0d cycles after its stamp, not %0d",
+                             scoreboard.appear_latency[i], WINDOW + 1));
+    if (scoreboard.live.max_wait != 0)
+      bench_fail($sformatf("a store without contention waited %0d cycles", scoreboard.live.max_wait));
+  endtask
+
+  // COMMIT
+  task automatic test_commit();
+    range_set_t first;
+    range_set_t remapped;
+    bit [31:0] status;
+    bit [31:0] value;
+    realtime when;
+    longint restarts;
+    ring_frame_t frame;
+    bit [7:0] bytes [];
+
+    first = set_a();
+    commit(first);
+
+    // register file and frame rules
+    ring_write(8'h08, 32'h0000_0107);
+    ring_write(8'h0A, 32'hFFFF_FFFF);
+    ring_write(8'h09, 32'hFFFF_FF5A);
+    ring_write(8'h0C, 32'hFFFE_FC01);
+    ring_write(8'h0D, 32'hFFFF_FFFF);
+    ring_write(8'(8 * num_ranges), 32'h1234_5678);
+    ring_write(8'(8 * num_ranges + 4), 32'h0001_0001);
+    ring_write(8'h83, 32'hFFFF_FFFF);
+    ring_write(ADDR_BIST_FAIL, 32'hFFFF_FFFF);
+    ring_write(ADDR_LOST, 32'hFFFF_FFFF);
+    ring_write(ADDR_INFO, 32'h0000_0000);
+    for (int a = 0; a < 8 * num_ranges + 8; a++)
+      ring_check(8'(a));
+    ring_check(ADDR_COMMAND);
+    ring_check(ADDR_BIST_FAIL);
+    ring_check(ADDR_LOST);
+    ring_check(8'h83);
+    ring_check(8'h88);
+    ring_check(8'h8E);
+    ring_check(8'h90);
+    ring_check(8'hFF);
+    ring_check(ADDR_INFO);
+    bytes = new[7];
+    bytes = '{8'h07, 8'h01, 8'h00, 8'h11, 8'h22, 8'h33, 8'h44};
+    ring_send(bytes, ACTION_NONE, frame);
+    bytes = '{NODE_ID, 8'h02, 8'h00, 8'h11, 8'h22, 8'h33, 8'h44};
+    ring_send(bytes, ACTION_NONE, frame);
+    bytes = new[5];
+    bytes = '{NODE_ID, 8'h01, 8'h00, 8'h11, 8'h22};
+    ring_send(bytes, ACTION_NONE, frame);
+    bytes = new[5];
+    bytes = '{NODE_ID, 8'h00, ADDR_INFO, 8'h00, 8'h00};
+    ring_send(bytes, ACTION_NONE, frame);
+    if ({frame.out_bytes[4], frame.out_bytes[3]} != {8'h00, 8'(num_ranges)})
+      bench_fail("a five-byte read frame did not return the low bytes of INFO");
+    bytes = new[9];
+    bytes = '{NODE_ID, 8'h00, ADDR_INFO, 8'h00, 8'h00, 8'h00, 8'h00, 8'h77, 8'h88};
+    ring_send(bytes, ACTION_NONE, frame);
+    if ({frame.out_bytes[6], frame.out_bytes[5], frame.out_bytes[4], frame.out_bytes[3]} !=
+        {16'hD7F0, 8'h00, 8'(num_ranges)})
+      bench_fail("a nine-byte read frame did not return INFO");
+    ring_check(8'h00);
+    bytes = new[7];
+    bytes = '{8'h07, 8'h00, ADDR_INFO, 8'h11, 8'h22, 8'h33, 8'h44};
+    ring_send(bytes, ACTION_NONE, frame);
+
+    // remapping commit under traffic, with refused writes behind it
+    remapped = set_a(300);
+    remapped[1] = make_range(REGION_N, 8, 700);
+    data_mode = 2;
+    be_mode = 1;
+    pool.delete();
+    pool_region(REGION_A, 0, 256);
+    pool_region(REGION_N, 0, 256);
+    pool_region(REGION_U, 0, 32);
+    for (int bit_number = 11; bit_number < 40; bit_number++)
+      pool.push_back(address_of(REGION_A, pick(256)) ^ (40'h1 << bit_number));
+    traffic_rate = 10;
+    traffic_on = 1;
+    ready_mode = 1;
+    ready_percent = 85;
+    idle_cycles(200);
+    restarts = scoreboard.restarts_seen;
+    // The clear alone takes 128 cycles, so the node is still busy for the three frames behind the commit.
+    program_set(remapped);
+    ring_write(ADDR_COMMAND, 32'h3, ACTION_COMMIT);
+    ring_write(ADDR_COMMAND, 32'h1, ACTION_NONE, 1);
+    ring_write(8'h04, 32'h0001_0005, ACTION_NONE, 1);
+    read_status(status);
+    if (!status[0] || !status[2])
+      bench_fail($sformatf("STATUS %08h while a commit is in flight", status));
+    wait_not_busy(status);
+    if (!status[1] || !status[2] || status[3])
+      bench_fail($sformatf("STATUS %08h after a commit with refused writes", status));
+    ring_write(ADDR_STATUS, 32'h0000_0004);
+    read_status(status);
+    if (status[2] || !status[1])
+      bench_fail($sformatf("STATUS %08h after clearing WRITE_REFUSED", status));
+    ring_write(ADDR_STATUS, 32'h0000_000E);
+    believed = remapped;
+    for (int a = 0; a < 16; a++)
+      ring_check(8'(a));
+    wait_restarts(4000, "remapping commit");
+    idle_cycles(600);
+    if (scoreboard.restarts_seen != restarts + 1)
+      bench_fail($sformatf("%0d restart messages for one commit", scoreboard.restarts_seen - restarts));
+
+    // commit while the survivor queues are full
+    traffic_rate = 25;
+    ready_mode = 2;
+    idle_cycles(300);
+    fork
+      commit(first, 0);
+      begin
+        idle_cycles(400);
+        ready_mode = 1;
+      end
+    join
+    wait_restarts(6000, "commit behind full queues");
+    idle_cycles(300);
+
+    section("commit during the table clear after a core reset");
+    pool.delete();
+    pool_region(REGION_A, 0, 256);
+    pool_region(REGION_U, 0, 32);
+    traffic_rate = 12;
+    ready_mode = 0;
+    restarts = scoreboard.restarts_seen;
+    core_reset();
+    commit_start(first);
+    commit_finish(first);
+    if (scoreboard.restarts_seen != restarts + 1 || scoreboard.joined != 1)
+      bench_fail($sformatf("%0d restart messages for a reset and a commit that joins its clear",
+                           scoreboard.restarts_seen - restarts));
+    idle_cycles(300);
+    traffic_stop();
+  endtask
+
+  // RESETS
+  task automatic frame_after_ring_reset(int edge_number);
+    bit [7:0] bytes [];
+    ring_frame_t frame;
+    bit [31:0] value;
+    ring_lock.get();
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n = 1;
+    for (int i = 0; i < 256; i++)
+      shadow[i] = 0;
+    repeat (edge_number - 1) @(negedge ring_clk);
+    ring_lock.put();
+    value = 32'h0000_1000 * edge_number;
+    bytes = new[7];
+    bytes = '{NODE_ID, 8'h01, 8'h00, value[7:0], value[15:8], value[23:16], value[31:24]};
+    ring_send(bytes, ACTION_NONE, frame, 1);
+    if (longint'(frame.start) != ring_release_edge + longint'(edge_number) - 1)
+      bench_fail($sformatf("frame started at ring edge %0d, not %0d", frame.start,
+                           ring_release_edge + longint'(edge_number) - 1));
+    if (frame.accepted != (edge_number >= 4))
+      bench_fail($sformatf("monitor took a frame at ring edge %0d as %0d", edge_number, frame.accepted));
+    if (frame.accepted)
+      shadow[0] = value;
+    ring_check(8'h00);
+  endtask
+
+  task automatic both_resets(int core_delay, int ring_delay, int core_length, int ring_length);
+    fork
+      begin
+        repeat (core_delay) @(negedge clk);
+        core_reset(core_length);
+      end
+      begin
+        ring_lock.get();
+        repeat (ring_delay) @(negedge clk);
+        ring_reset(ring_length);
+        ring_lock.put();
+      end
+    join
+    repeat (3) @(negedge ring_clk);
+  endtask
+
+  task automatic test_resets();
+    range_set_t first;
+    range_set_t second;
+    bit [31:0] status;
+    bit [31:0] value;
+    realtime when;
+    first = set_a();
+    second = set_a(500);
+    commit(first);
+    pool.delete();
+    pool_region(REGION_A, 0, 256);
+    pool_region(REGION_U, 0, 16);
+    data_mode = 2;
+    be_mode = 1;
+    traffic_rate = 12;
+    traffic_on = 1;
+    ready_mode = 1;
+    ready_percent = 85;
+
+    section("core reset alone in mid-traffic");
+    for (int i = 0; i < 3; i++) begin
+      idle_cycles(100 + pick(60));
+      core_reset();
+      traffic_on = 0;
+      for (int cycle = 0; cycle < 4; cycle++) begin
+        for (int p = 0; p < 8; p++)
+          drive_store(p, 8 * pick(128) + p, unique_value(p), 8'hFF);
+        @(negedge clk);
+      end
+      clear_pins();
+      traffic_on = 1;
+      read_status(status);
+      wait_restarts(2000, "core reset");
+      read_status(status);
+      if (status[4])
+        bench_fail($sformatf("STATUS %08h long after the core reset", status));
+      ring_write(ADDR_STATUS, 32'h0000_000E);
+      commit(first);
+    end
+
+    // STATUS during a long core reset
+    fork
+      core_reset(300);
+      begin
+        idle_cycles(120);
+        read_status(status);
+        if (!status[4])
+          bench_fail($sformatf("STATUS %08h while the core is in reset", status));
+      end
+    join
+    wait_restarts(2000, "long core reset");
+    commit(first);
+
+    // a long read frame across a ring reset is forwarded up to the reset only
+    begin
+      bit [7:0] bytes [];
+      ring_frame_t frame;
+      bytes = new[24];
+      foreach (bytes[i])
+        bytes[i] = 8'(i + 8'h30);
+      bytes[0] = NODE_ID;
+      bytes[1] = 8'h00;
+      bytes[2] = ADDR_INFO;
+      fork
+        ring_send(bytes, ACTION_NONE, frame);
+        begin
+          repeat (9) @(negedge ring_clk);
+          ring_rst_n = 0;
+          repeat (6) @(negedge ring_clk);
+          ring_rst_n = 1;
+        end
+      join
+      for (int i = 0; i < 256; i++)
+        shadow[i] = 0;
+      if (frame.accepted)
+        bench_fail("a frame cut by a ring reset was taken whole");
+      repeat (3) @(negedge ring_clk);
+      ring_check(ADDR_INFO);
+      commit(first);
+    end
+
+    section("ring reset alone in mid-traffic");
+    for (int i = 0; i < 2; i++) begin
+      idle_cycles(50 + pick(60));
+      ring_lock.get();
+      ring_reset();
+      ring_lock.put();
+      repeat (3) @(negedge ring_clk);
+      ring_check(8'h00);
+      ring_check(8'h04);
+      #(4 * SNAPSHOT_AGE);
+      for (int q = 0; q < 4; q++) begin
+        ring_read(8'(ADDR_LOST + q), value, when);
+        if (!scoreboard.live.lost_pair_seen(q, value[15:0], value[31:16], when - SNAPSHOT_AGE, when))
+          bench_fail($sformatf("LOST %0d reads %08h after a ring reset", q, value));
+      end
+    end
+
+    section("ring frames on the first edges after a ring reset");
+    for (int edge_number = 1; edge_number <= 6; edge_number++)
+      frame_after_ring_reset(edge_number);
+
+    section("both resets, in either order and together, at their minimum lengths");
+    both_resets(0, 8, 32, 6);
+    both_resets(12, 0, 32, 6);
+    both_resets(0, 0, 32, 6);
+    both_resets(3, 0, 40, 9);
+    wait_restarts(2000, "both resets");
+    commit(first);
+
+    section("ring reset in each ring cycle of the commit request: the commit is abandoned");
+    for (int offset = 0; offset < 6; offset++) begin
+      program_set(second);
+      fork
+        ring_write(ADDR_COMMAND, 32'h1, ACTION_COMMIT);
+        begin
+          longint writes;
+          writes = write_count;
+          @(last_byte_driven);
+          if (offset > 0)
+            repeat (offset) @(negedge ring_clk);
+          ring_rst_n = 0;
+          wait (write_count > writes);
+          scoreboard.note_abandon();
+          repeat (6) @(negedge ring_clk);
+          ring_rst_n = 1;
+        end
+      join
+      for (int i = 0; i < 256; i++)
+        shadow[i] = 0;
+      repeat (3) @(negedge ring_clk);
+      wait_restarts(3000, "abandoned commit");
+      read_status(status);
+      if (status[1] || status[0])
+        bench_fail($sformatf("STATUS %08h after a commit abandoned by a ring reset", status));
+      idle_cycles(100);
+    end
+
+    section("ring reset in the acknowledge phase: the commit completes");
+    for (int offset = 0; offset < 4; offset++) begin
+      range_set_t target;
+      target = offset % 2 == 1 ? first : second;
+      program_set(target);
+      ring_write(ADDR_COMMAND, 32'h1, ACTION_COMMIT);
+      wait_restarts(3000, "commit before a ring reset");
+      repeat (offset) @(negedge ring_clk);
+      ring_lock.get();
+      ring_reset();
+      ring_lock.put();
+      believed = target;
+      repeat (3) @(negedge ring_clk);
+      read_status(status);
+      if (status[0])
+        bench_fail($sformatf("STATUS %08h after a ring reset", status));
+      idle_cycles(150);
+    end
+
+    section("core reset in each core cycle of the commit request: the commit is cancelled");
+    program_set(second);
+    for (int offset = 0; offset < 9; offset++) begin
+      fork
+        ring_write(ADDR_COMMAND, 32'h1, ACTION_COMMIT);
+        begin
+          @(write_edge);
+          repeat (offset) @(negedge clk);
+          core_reset();
+        end
+      join
+      wait_restarts(2000, "core reset during a commit");
+      wait_not_busy(status);
+      if (!status[3] || status[1])
+        bench_fail($sformatf("STATUS %08h after a core reset during a commit", status));
+      ring_write(ADDR_STATUS, 32'h0000_000E);
+      idle_cycles(40);
+    end
+
+    section("core reset in the acknowledge phase");
+    for (int offset = 0; offset < 5; offset++) begin
+      ring_write(ADDR_COMMAND, 32'h1, ACTION_COMMIT);
+      wait_restarts(3000, "commit before a core reset");
+      repeat (offset * 2) @(negedge clk);
+      core_reset();
+      wait_restarts(2000, "core reset after a commit");
+      wait_not_busy(status);
+      if (!(status[1] || status[3]))
+        bench_fail($sformatf("STATUS %08h after a core reset behind a commit", status));
+      ring_write(ADDR_STATUS, 32'h0000_000E);
+    end
+    commit(first);
+    idle_cycles(200);
+    traffic_stop();
+  endtask
+
+  // MEMORY BIST
+  task automatic bist_run(output longint cycles, output bit [31:0] status);
+    longint start;
+    int reads;
+    ring_write(ADDR_COMMAND, 32'h2, ACTION_BIST);
+    start = last_write_now;
+    reads = 0;
+    do begin
+      read_status(status);
+      if (!status[0] && (status[11] || !(status[8] || status[9])))
+        bench_fail($sformatf("STATUS %08h after BUSY fell behind an accepted BIST_START", status));
+      reads++;
+      if (reads > 100)
+        bench_fail($sformatf("BIST did not end (STATUS %08h)", status));
+    end while (status[0] || status[8] || !status[9]);
+    wait_restarts(3000, "BIST");
+    cycles = scoreboard.restart_stamps[$] - start;
+  endtask
+
+  task automatic bist_refused();
+    bit [31:0] status;
+    int reads;
+    longint restarts;
+    restarts = scoreboard.restarts_seen + longint'(scoreboard.pending.size());
+    ring_write(ADDR_COMMAND, 32'h2);
+    reads = 0;
+    do begin
+      read_status(status);
+      reads++;
+      if (reads > 20)
+        bench_fail($sformatf("BUSY never fell behind a refused BIST_START (STATUS %08h)", status));
+    end while (status[0]);
+    if (!status[11] || status[8] || status[9] || status[10])
+      bench_fail($sformatf("STATUS %08h after a refused BIST_START", status));
+    if (scoreboard.restarts_seen + longint'(scoreboard.pending.size()) != restarts)
+      bench_fail("a refused BIST_START changed the block");
+  endtask
+
+  task automatic test_mbist();
+    longint cycles;
+    longint restarts;
+    bit [31:0] status;
+    bit [31:0] value;
+    realtime when;
+    range_set_t none;
+    none = '0;
+    commit(set_a());
+    pool.delete();
+    pool_region(REGION_A, 0, 1024);
+    data_mode = 0;
+    be_mode = 0;
+    traffic_rate = 5;
+    traffic_on = 1;
+    idle_cycles(200);
+    traffic_stop();
+    wait_settled(3000, "before BIST");
+    bist_refused();
+
+    // ranges disabled, messages still held
+    ready_mode = 2;
+    traffic_on = 1;
+    idle_cycles(40);
+    traffic_stop();
+    commit(none, 0);
+    bist_refused();
+    ready_mode = 0;
+    wait_settled(3000, "before BIST");
+
+    core_reset();
+    bist_refused();
+    wait_settled(3000, "reset before BIST");
+
+    bist_run(cycles, status);
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (cycles >= 2000)
+      bench_fail($sformatf("BIST took %0d cycles", cycles));
+    if (!status[10] || status[11])
+      bench_fail($sformatf("STATUS %08h after a passing BIST", status));
+    ring_read(ADDR_BIST_FAIL, value, when);
+    if (value != 0)
+      bench_fail($sformatf("BIST_FAIL reads %08h on good macros", value));
+
+    // a commit during a BIST run joins its closing clear, and its first updates carry full values
+    restarts = scoreboard.restarts_seen;
+    ring_write(ADDR_COMMAND, 32'h2, ACTION_BIST);
+    wait_not_busy(status);
+    if (!status[8])
+      bench_fail($sformatf("STATUS %08h when BUSY fell behind BIST_START", status));
+    commit(set_a());
+    if (scoreboard.restarts_seen != restarts + 1 || scoreboard.joined != 1)
+      bench_fail($sformatf("%0d restart messages for a BIST run and a commit that joins it",
+                           scoreboard.restarts_seen - restarts));
+    scoreboard.keep_taken = 1;
+    scoreboard.taken_log.delete();
+    for (int round = 0; round < 64; round++) begin
+      @(negedge clk);
+      clear_pins();
+      drive_store(round % 8, round * 16 + round % 8, 64'hFFFF_FFFF_FFFF_FFFF - 64'(round), 8'hFF);
+    end
+    @(negedge clk);
+    clear_pins();
+    wait_settled(2000, "after BIST");
+    foreach (scoreboard.taken_log[i])
+      if (kind_of(scoreboard.taken_log[i]) == 0 && scoreboard.taken_log[i][71:64] != 8'hFF)
+        bench_fail($sformatf("update after BIST without its full value: %s", describe(scoreboard.taken_log[i])));
+    if (scoreboard.taken_log.size() != 64)
+      bench_fail($sformatf("%0d updates after BIST, 64 stores", scoreboard.taken_log.size()));
+  endtask
+
+  task automatic test_mbist_fault();
+    int macros [4] = '{13, 0, 23, 255};
+    longint cycles;
+    bit [31:0] status;
+    bit [31:0] value;
+    realtime when;
+    foreach (macros[i]) begin
+      dtf_fault_pkg::corrupt_macro = macros[i];
+      bist_run(cycles, status);
+      ring_read(ADDR_BIST_FAIL, value, when);
+      $display("BIST with macro %0d corrupted: BIST_FAIL %08h, STATUS %08h, %0d cycles", macros[i], value, status,
+               cycles);
+      if (macros[i] < 24) begin
+        if (value != 32'(1) << macros[i] || status[10])
+          bench_fail($sformatf("BIST_FAIL %08h, STATUS %08h with macro %0d corrupted", value, status, macros[i]));
+      end else if (value != 0 || !status[10]) begin
+        bench_fail($sformatf("BIST_FAIL %08h, STATUS %08h with good macros", value, status));
+      end
+    end
+  endtask
+
+  // STATUS SNAPSHOT
+  task automatic test_snapshot();
+    int reads;
+    bit done;
+    commit(set_a());
+    done = 0;
+    reads = 0;
+    fork
+      begin
+        for (int cycle = 0; cycle < 3000; cycle++) begin
+          @(negedge clk);
+          clear_pins();
+          for (int p = 0; p < 8; p++)
+            if (cycle < 2500 || p < 4)
+              drive_store(p, 8 * pick(128) + p % 4, unique_value(p), 8'hFF);
+        end
+        @(negedge clk);
+        clear_pins();
+        done = 1;
+      end
+      begin
+        while (!done) begin
+          bit [31:0] value;
+          realtime when;
+          int q;
+          q = reads % 5;
+          if (q < 4) begin
+            ring_read(8'(ADDR_LOST + q), value, when);
+            if (!scoreboard.live.lost_pair_seen(q, value[15:0], value[31:16], when - SNAPSHOT_AGE, when))
+              bench_fail($sformatf("LOST %0d reads %08h: no such pair in the last %0.0f ns (model %04h%04h)", q,
+                                   value, SNAPSHOT_AGE, scoreboard.live.lost[2*q+1], scoreboard.live.lost[2*q]));
+          end else begin
+            read_status(value);
+            if (value[0] || value[4] || value[11:8] != 0)
+              bench_fail($sformatf("STATUS reads %08h during traffic", value));
+          end
+          reads++;
+        end
+      end
+    join
+    $display("%0d snapshot reads, lost totals %0d %0d %0d %0d %0d %0d %0d %0d", reads, scoreboard.live.lost[0],
+             scoreboard.live.lost[1], scoreboard.live.lost[2], scoreboard.live.lost[3], scoreboard.live.lost[4],
+             scoreboard.live.lost[5], scoreboard.live.lost[6], scoreboard.live.lost[7]);
+  endtask
+
+  // RANDOM MIX
+  task automatic test_random();
+    range_set_t sets [3];
+    sets[0] = set_a();
+    sets[1] = set_a(pick(1024));
+    sets[1][1] = make_range(REGION_N, 6, pick(1024));
+    sets[2] = '0;
+    sets[2][0] = make_range(REGION_A, 6, 100);
+    sets[2][1] = make_range(REGION_A, 11, 0);
+    sets[2][num_ranges-1] = make_range(REGION_N, 9, 1000);
+    sets[2][num_ranges-1].mask[5] = 1;
+    sets[2][num_ranges-1].base[5] = 1;
+    commit(sets[0]);
+    for (int phase = 0; phase < 6; phase++) begin
+      pool.delete();
+      pool_region(REGION_A, pick(512), 4 + pick(200));
+      pool_region(REGION_A, 1024 + pick(512), 4 + pick(100));
+      pool_region(REGION_N, pick(256), 4 + pick(100));
+      pool_region(REGION_U, 0, 8);
+      for (int bit_number = 11; bit_number < 40; bit_number++)
+        pool.push_back(address_of(REGION_N, pick(256)) ^ (40'h1 << bit_number));
+      data_mode = pick(4);
+      be_mode = pick(2);
+      traffic_rate = 5 + pick(30);
+      traffic_on = 1;
+      ready_mode = 1 + pick(3);
+      ready_percent = 50 + pick(50);
+      idle_cycles(400 + pick(400));
+      ready_mode = 0;
+      commit(sets[pick(3)]);
+    end
+    traffic_stop();
+  endtask
+
+  // MAIN
+  initial begin
+    realtime limit;
+    ring_lock = new(1);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h2545_F491 ^ (seed * 32'h9E37_79B9);
+    if (random_state == 0)
+      random_state = 1;
+    for (int i = 0; i < 256; i++)
+      shadow[i] = 0;
+    believed = '0;
+    num_ranges = 4;
+    clear_pins();
+    if (test_name == "mbist_fault")
+      dtf_fault_pkg::corrupt_macro = 13;
+    scoreboard = new(MAX_RANGES);
+    scoreboard.verbose = $test$plusargs("verbose");
+    limit = test_name == "lost_saturation" ? 90000.0 : test_name == "resets" ? 60000.0 : 30000.0;
+    fork
+      begin
+        #(limit * period_ns);
+        bench_fail("watchdog");
+      end
+      traffic_loop();
+      ready_loop();
+    join_none
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "saturate": test_saturate();
+      "same_word": test_same_word();
+      "overflow": test_overflow();
+      "lost_saturation": test_lost_saturation();
+      "equal_stamps": test_equal_stamps();
+      "commit": test_commit();
+      "resets": test_resets();
+      "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
+      "snapshot": test_snapshot();
+      "random": test_random();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
