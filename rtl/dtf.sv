@@ -2,7 +2,7 @@
 module dtf
   import dtf_pkg::*;
 #(
-  parameter int NUM_RANGES = 8,
+  parameter int NUM_RANGES = 4,
   parameter logic [7:0] NODE_ID = 8'h01
 ) (
   // STORE PORTS
