@@ -571,3 +571,158 @@ DFT
   registers, head registers and the active range set.
 - Scan ports stand in the RTL with ``scan_out`` tied low until stitched.
   ``test_mode`` selects the ring domain's clock in scan.
+
+Size
+----
+
+The first synthesis of the full RTL at ``NUM_RANGES`` = 8 gave 87,013
+standard cells, 70,506 of them logic (without buffers and ties) and 16,486
+flops, against the plan's estimate of 44,000 cells before scan, tree and
+repair. Each range costs about 1,700 cells, so ``NUM_RANGES`` moves the
+total by 2% each, and even the smallest accepted value stays far above
+50,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_RANGES``
+     - 4
+     - 5
+     - 6
+     - 8
+     - 10
+     - 12
+   * - cells
+     - 85,765
+     - 86,421
+     - 88,937
+     - 91,894
+     - 94,712
+     - 99,185
+   * - logic cells
+     - 69,695
+     - 70,613
+     - 72,574
+     - 74,796
+     - 77,009
+     - 80,471
+
+We therefore set ``NUM_RANGES`` to 4, the value nearest the planned size,
+and correct the planned size to about 86,000 cells instead of padding or
+cutting function. Throughput is the same at every value. The count differs
+from the estimate for these reasons:
+
+- The ordered arbiter takes about 22,700 cells and 4,200 flops against the
+  planned 6,000 and 2,300. Its 56 pairwise age compares on 44-bit keys, 16
+  release-window compares and a third register per head queue (a prefetch,
+  without which one bank cannot send one message per cycle from its survivor
+  queue) make most of it.
+- A range compare with its offset select costs about 1,700 cells, not 500.
+- Synthesis for speed leaves about 15,000 buffers in the netlist.
+
+The lock's ceiling of 100,000 cells holds. The README reports the count
+against the planned 50,000.
+
+Floorplan
+---------
+
+The outline is an L, sized by the floorplan script from the synthesized
+netlist (scan flops included) at 52% utilization over the L-shaped core. The
+die is a polygon, so rows, pins, placement and the grid all follow the L.
+The core stands 1.08 um inside the die on every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - bounding box
+     - 233.928 x 180.900 um (1.29:1)
+   * - notch
+     - x above 155.952 um, y above 108.540 um (a third of the width, 40% of the height)
+   * - core L
+     - 35,784 um2
+   * - cells and macros
+     - 18,494 um2, 51.7% of the L
+
+The figures are from the flow run recorded in runs/ at ``NUM_RANGES`` = 4.
+
+- Store pins stand on the west edge in core order, port 0 at the north
+  end, each port's 117 pins in its own span. Capture flops, match and queue
+  form a port band beside them, and the crossbar spine runs east of it.
+- ``tr_data[63:0]`` leave on the notch's west edge, and
+  ``tr_data[127:64]``, ``tr_valid`` and ``tr_ready`` on its south edge. The
+  heads, arbiter and output stage gather at the inner corner of the L.
+- Ring, clock, reset, test and scan pins stand on the south edge.
+- All pins of a register file lie on its west edge (M4). Two macros stand
+  face to face, the left one mirrored (MY), around a 7.02 um channel into
+  which both pin edges look, so one pair is 23.74 um wide. Every channel
+  opens toward the logic. Macros are never turned by 90 degrees, because the
+  FinFET cells of the kit allow no quarter turn.
+- North edge of the northwest arm (banks 0 and 1): 3 pairs need 71.2 um of
+  the 93.8 um between the port band and the notch's keep-out.
+- South edge (banks 2 to 7): 9 pairs need 213.7 um, of which 191.8 um is
+  free east of the port band. Eight pairs stand along the edge, and bank 7's
+  remaining pair stands on top of the easternmost pair in the southeast arm,
+  so its channel continues that of the pair below and opens north.
+- The notch has no rows, a hard placement blockage and obstructions on M1 to
+  M9.
+- Power: M1 and M2 rails, M5 straps that also cross the macros' M4 supply
+  pins, and an M8/M9 mesh. Signals stay on M1 to M7.
+
+Timing at 941 ps
+----------------
+
+- Store inputs have a 500 ps budget, which leaves about 380 ps to a capture
+  flop within a few um of its pin.
+- Trace outputs and ``tr_ready`` have 350 ps. The output and skid registers
+  sit beside the notch pins.
+- The request, round-robin, grant and pop loop stays in one cycle. Placed
+  on its own, it arrived at 780 to 870 ps against about 898 ps required.
+- The table read (218 ps, derated 10%) is followed by the 3:1 forward
+  select, merge, XOR and zero test, placed at 689 ps against 884 ps
+  required. The BIST muxes stay on the address and write side.
+- Ring-to-core and core-to-ring crossings get ``set_max_delay`` of one core
+  period with ``set_false_path -hold``.
+
+Verification
+------------
+
+The self-checking bench (tb/dtf_tb.sv) compares every output message with
+the reference model (model/dtf_model_pkg.sv), which follows this
+specification cycle by cycle from the pins to the survivor-queue entry, takes
+the credit returns from the handshakes that it sees on ``tr``, and predicts
+the content and order of the output stream exactly. Bench assertions hold
+the release window, the sort order and the latency (a store that meets no
+contention carries the stamp of its presentation plus 3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - eight ports storing every cycle to eight banks; ``intake_per_kcycle``
+   * - ``saturate``
+     - output saturated, also from one bank; ``emit_per_kcycle``
+   * - ``same_word``
+     - bank conflicts, same word at gaps 0 to 4 with different byte enables
+   * - ``overflow``
+     - queue overflow, recovery of a full-rate port, exact count accounting
+   * - ``lost_saturation``
+     - lost count saturation under a stall of 65,800 cycles
+   * - ``equal_stamps``
+     - eight heads loading on one edge, random output stalls
+   * - ``commit``
+     - commit under traffic and during the clear, refused writes, remapping
+   * - ``resets``
+     - each reset alone and both together at their minimum lengths, first
+       access after each reset, ring frames on the first ring edges
+   * - ``mbist``
+     - BIST pass, cycle count, restart, refusal; the power workload
+   * - ``mbist_fault``
+     - a corrupted macro reported by index
+   * - ``snapshot``
+     - status reads of changing counters, no torn value
+   * - ``random``
+     - mixed random traffic, stalls and commits
