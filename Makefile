@@ -3,7 +3,7 @@ SIGNOFF := signoff run signoff/dtf.toml
 FLOW := $(MAKE) -f flow/Makefile
 PLACED := build/flow/dtf/3_global.odb
 
-.PHONY: ci bench mutants synth floorplan place ci-flow early signoff clean
+.PHONY: ci bench mutants synth floorplan place ci-flow early xcheck signoff clean
 
 # CI
 ci:
@@ -22,6 +22,14 @@ synth floorplan place ci-flow:
 
 early: ci-flow
 	$(SIGNOFF) --early $(PLACED)
+
+# FOUR-STATE RUN
+# The check must pass on the netlist and fail when the resets are left out.
+NETLIST ?= build/flow/dtf/1_synth.v
+xcheck:
+	tclsh scripts/xcheck.tcl $(NETLIST)
+	if tclsh scripts/xcheck.tcl $(NETLIST) +skip_reset > build/xcheck/skip_reset.log; then exit 1; fi
+	grep -q "XCHECK FAIL" build/xcheck/skip_reset.log
 
 clean:
 	$(FLOW) clean

@@ -45,6 +45,9 @@ step flow ok make -f flow/Makefile THREADS=8 ci-flow
 # OWN CHECKS REFUSE THEIR BAD CASES
 step bad_cases ok make -f flow/Makefile THREADS=8 check-tests
 
+# FOUR-STATE RUN OF THE SYNTHESIZED NETLIST
+step xcheck ok make xcheck
+
 # CONSTRAINTS AND TAPS ON THE PLACED DATABASE
 step early ok signoff run signoff/dtf.toml --early build/flow/dtf/3_global.odb -j 8 --out build/signoff/ci-early
 

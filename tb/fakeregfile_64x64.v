@@ -32,7 +32,7 @@ module fakeregfile_64x64 (
     integer bank;
     path = $sformatf("%m");
     bank_at = find(path, "u_bank");
-    bank = bank_at < 0 ? -1 : int'(path.getc(bank_at + 6)) - 48;
+    bank = bank_at < 0 ? -1 : int'(path[bank_at + 6]) - 48;
     if (bank < 0 || bank > 7)
       macro_index = -1;
     else if (find(path, "u_lvt") >= 0)
@@ -53,6 +53,8 @@ module fakeregfile_64x64 (
       written_addr = waddr_in;
       written_time = $realtime;
       mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (faulty(dtf_fault_pkg::FAULT_COUPLING) && waddr_in == dtf_fault_pkg::corrupt_word)
+        mem[waddr_in + 1'b1][dtf_fault_pkg::corrupt_bit] <= ~mem[waddr_in + 1'b1][dtf_fault_pkg::corrupt_bit];
     end else if (wen_in !== 1'b0) begin
       mem[waddr_in] <= 64'bx;
     end
@@ -72,10 +74,17 @@ module fakeregfile_64x64 (
     end
   end
 
+  // FAULT SWITCH
+  function automatic bit faulty(input integer kind);
+    faulty = macro_index >= 0 && macro_index == dtf_fault_pkg::corrupt_macro && kind == dtf_fault_pkg::corrupt_kind;
+  endfunction
+
   function automatic [63:0] corrupt(input [63:0] word);
     corrupt = word;
-    if (macro_index >= 0 && macro_index == dtf_fault_pkg::corrupt_macro)
+    if (faulty(dtf_fault_pkg::FAULT_STUCK_ONE))
       corrupt[dtf_fault_pkg::corrupt_bit] = 1'b1;
+    if (faulty(dtf_fault_pkg::FAULT_STUCK_ZERO))
+      corrupt[dtf_fault_pkg::corrupt_bit] = 1'b0;
   endfunction
 
 endmodule
