@@ -532,6 +532,8 @@ package dtf_model_pkg;
     bit held_valid;
     bit [127:0] held_bits;
     bit idle_before;
+    bit ready_before;
+    bit ready_before_2;
 
     longint taken_total;
     longint restarts_seen;
@@ -543,6 +545,7 @@ package dtf_model_pkg;
     longint joined;
     bit [127:0] taken_log [$];
     longint appear_latency [$];
+    longint exact_checks;
     bit keep_taken;
     bit verbose;
 
@@ -560,6 +563,7 @@ package dtf_model_pkg;
       marker_messages = 0;
       rollbacks = 0;
       joined = 0;
+      exact_checks = 0;
       for (int c = 0; c < 16; c++)
         updates_of_core[c] = 0;
       for (int p = 0; p < PORTS; p++)
@@ -570,6 +574,8 @@ package dtf_model_pkg;
       have_last = 0;
       held_valid = 0;
       idle_before = 0;
+      ready_before = 0;
+      ready_before_2 = 0;
       event_commit = 0;
       event_abandon = 0;
       event_bist = 0;
@@ -705,6 +711,28 @@ package dtf_model_pkg;
         live.start_commit(event_set);
       if (event_abandon)
         live.abandon_commit();
+
+      // exact emission
+      // With tr_ready high in the two cycles before, the output holds exactly the message released in the cycle
+      // before, and the oldest message is released in every cycle in which its now - stamp >= W.
+      if (ready_before && ready_before_2 && pending.size() == 0) begin
+        int bank;
+        bit due;
+        bank = live.oldest_bank();
+        due = bank >= 0 && longint'(stamp_of(live.expected[bank][0].bits)) + WINDOW + 1 <= live.now;
+        if (tr_valid && !due)
+          fail($sformatf("message on tr in cycle %0d, not released in the cycle before: %s", live.now,
+                         describe(tr_data)));
+        else if (!tr_valid && due)
+          fail($sformatf("output empty in cycle %0d, one cycle after %s became eligible or was next in line",
+                         live.now, describe(live.expected[bank][0].bits)));
+        else if (tr_valid && tr_data != live.expected[bank][0].bits)
+          fail($sformatf("message %s in cycle %0d, expected %s from bank %0d", describe(tr_data), live.now,
+                         describe(live.expected[bank][0].bits), bank));
+        exact_checks++;
+      end
+      ready_before_2 = ready_before;
+      ready_before = tr_ready;
 
       // output stage
       if (tr_valid) begin

@@ -239,6 +239,8 @@ module dtf_tb;
     bit sample;
     bit node_reset;
     ring_edge++;
+    if (test_mode)
+      ring_known = 0;
     in_frame = ring_in_frame;
     in_data = ring_in_data;
     out_frame = ring_out_frame;
@@ -589,7 +591,7 @@ module dtf_tb;
           st_addr[p] = addr;
           st_be[p] = be_mode == 1 ? random_enables() : 8'hFF;
           st_data[p] = make_data({addr[39:3], 3'b0});
-          st_core[p] = 4'(p);
+          st_core[p] = 4'(chance(25) ? p + 8 : p);
         end
       end
     end
@@ -703,8 +705,9 @@ module dtf_tb;
     if (!scoreboard.settled() || tr_valid)
       bench_fail("output not idle at the end of the run");
     check_lost_exact();
-    $display("messages %0d, restarts %0d, markers %0d, rollbacks %0d, max queue wait %0d", scoreboard.taken_total,
-             scoreboard.restarts_seen, scoreboard.marker_messages, scoreboard.rollbacks, scoreboard.live.max_wait);
+    $display("messages %0d, restarts %0d, markers %0d, rollbacks %0d, max queue wait %0d, exact cycles %0d",
+             scoreboard.taken_total, scoreboard.restarts_seen, scoreboard.marker_messages, scoreboard.rollbacks,
+             scoreboard.live.max_wait, scoreboard.exact_checks);
     $display("BENCH PASS");
     $finish;
   endtask
@@ -885,15 +888,17 @@ module dtf_tb;
     for (int p = 0; p < 8; p++)
       presented[p] = 0;
 
-    // ports 0, 1 on bank 3 and 2, 3 on bank 5, every cycle, with an output stall inside
+    // Ports 0, 1 on bank 3 and 2, 3 on bank 5, every cycle, with an output stall inside. The last store of ports 1
+    // and 2 carries core ID p + 8, so their marker-only entries show the core of the last dropped store, not that of
+    // the last accepted one.
     for (int cycle = 0; cycle < 300; cycle++) begin
       @(negedge clk);
       clear_pins();
       ready_mode = cycle >= 100 && cycle < 220 ? 2 : 0;
       drive_store(0, 8 * (cycle % 64) + 3, unique_value(0), 8'hFF);
-      drive_store(1, 8 * (64 + cycle % 64) + 3, unique_value(1), 8'hFF);
-      if (cycle < 250 + 0) begin
-        drive_store(2, 8 * (cycle % 64) + 5, unique_value(2), 8'hFF);
+      drive_store(1, 8 * (64 + cycle % 64) + 3, unique_value(1), 8'hFF, cycle == 299 ? 9 : 1);
+      if (cycle < 250) begin
+        drive_store(2, 8 * (cycle % 64) + 5, unique_value(2), 8'hFF, cycle == 249 ? 10 : 2);
         if (cycle < 240 + cycle % 3)
           drive_store(3, 8 * (64 + cycle % 64) + 5, unique_value(3), 8'hFF, cycle % 2 == 1 ? 11 : 3);
       end
@@ -922,7 +927,7 @@ module dtf_tb;
     // accounting from the output alone
     for (int p = 0; p < 8; p++) begin
       longint updates;
-      updates = scoreboard.updates_of_core[p] + (p == 3 ? scoreboard.updates_of_core[11] : 0);
+      updates = scoreboard.updates_of_core[p] + scoreboard.updates_of_core[p + 8];
       $display("port %0d: presented %0d, updates %0d, marker counts %0d", p, presented[p], updates,
                scoreboard.markers_of_port[p]);
       if (updates + scoreboard.markers_of_port[p] != presented[p])
@@ -1039,6 +1044,83 @@ module dtf_tb;
                              scoreboard.appear_latency[i], WINDOW + 1));
     if (scoreboard.live.max_wait != 0)
       bench_fail($sformatf("a store without contention waited %0d cycles", scoreboard.live.max_wait));
+
+    // Bursts of messages with stamps 1 apart, from one bank or several, at gaps around the window. The scoreboard
+    // checks the exact emission cycle of every message while tr_ready stays high.
+    section("back-to-back messages under a steady tr_ready");
+    for (int round = 0; round < 160; round++) begin
+      int length;
+      int bank;
+      length = 2 + pick(5);
+      bank = pick(8);
+      for (int i = 0; i < length; i++) begin
+        int port;
+        port = pick(8);
+        @(negedge clk);
+        clear_pins();
+        case (round % 4)
+          0: drive_store(port, 8 * pick(128) + bank, unique_value(port), 8'hFF, pick(16));
+          1: drive_store(port, 8 * pick(128) + pick(8), unique_value(port), 8'hFF, pick(16));
+          2: begin
+            drive_store(port, 8 * pick(128) + bank, unique_value(port), 8'hFF, pick(16));
+            port = (port + 1 + pick(7)) % 8;
+            drive_store(port, 8 * pick(128) + (bank + 1 + i) % 8, unique_value(port), 8'hFF, pick(16));
+          end
+          default: begin
+            drive_store(port, 8 * pick(128) + bank, unique_value(port), 8'hFF, pick(16));
+            repeat (pick(9)) begin
+              @(negedge clk);
+              clear_pins();
+            end
+          end
+        endcase
+      end
+      @(negedge clk);
+      clear_pins();
+      idle_cycles(pick(12));
+    end
+    wait_settled(2000, "bursts");
+
+    // For each bit k of the bank number, the banks with bit k set hold two old messages and the others one young
+    // message that arrives behind a stall of 1 to 8,191 cycles. Every pair of banks is thus ordered both ways, by an
+    // arrival and by a pop, with stamps whose highest differing bit runs from bit 0 to bit 13. Two older messages fill
+    // the output and its skid register first, so no head leaves before the young messages are in place.
+    section("heads with stamps far apart");
+    for (int stamp_bit = 0; stamp_bit < 13; stamp_bit++) begin
+      for (int k = 0; k < 3; k++) begin
+        int port;
+        ready_mode = 2;
+        @(negedge clk);
+        clear_pins();
+        drive_store(0, 8 * pick(128) + (k == 0 ? 0 : 1), unique_value(0), 8'hFF, pick(16));
+        drive_store(1, 8 * pick(128) + (k == 2 ? 2 : 4), unique_value(1), 8'hFF, pick(16));
+        @(negedge clk);
+        clear_pins();
+        port = 0;
+        for (int b = 0; b < 8; b++) begin
+          if (b[k]) begin
+            drive_store(port, 8 * pick(128) + b, unique_value(port), 8'hFF, pick(16));
+            drive_store(port + 1, 8 * pick(128) + b, unique_value(port + 1), 8'hFF, pick(16));
+            port += 2;
+          end
+        end
+        @(negedge clk);
+        clear_pins();
+        idle_cycles((1 << stamp_bit) + pick(1 << stamp_bit));
+        port = 0;
+        for (int b = 0; b < 8; b++) begin
+          if (!b[k]) begin
+            drive_store(port, 8 * pick(128) + b, unique_value(port), 8'hFF, pick(16));
+            port++;
+          end
+        end
+        @(negedge clk);
+        clear_pins();
+        idle_cycles(10);
+        ready_mode = 0;
+        wait_settled(200, "stamps far apart");
+      end
+    end
   endtask
 
   // COMMIT
@@ -1101,6 +1183,38 @@ module dtf_tb;
     bytes = new[7];
     bytes = '{8'h07, 8'h00, ADDR_INFO, 8'h11, 8'h22, 8'h33, 8'h44};
     ring_send(bytes, ACTION_NONE, frame);
+
+    // In test mode the ring node runs on clk, so read frames sent at the core clock rate come back one clk cycle
+    // later with INFO in their data bytes. A ring reset then returns the node and the monitor to ring_clk.
+    section("ring node on the test clock");
+    ring_lock.get();
+    @(negedge clk);
+    test_mode = 1;
+    for (int round = 0; round < 6; round++) begin
+      bit [7:0] bytes [7];
+      bit [31:0] info;
+      bytes = '{NODE_ID, 8'h00, ADDR_INFO, 8'h00, 8'h00, 8'h00, 8'h00};
+      info = {16'hD7F0, 8'h00, 8'(num_ranges)};
+      for (int i = 0; i <= 8; i++) begin
+        @(negedge clk);
+        if (i > 0 && i < 8 && (!ring_out_frame || ring_out_data != (i > 3 ? info[8*(i-4) +: 8] : bytes[i-1])))
+          bench_fail($sformatf("test mode: ring byte %0d out as %02h, frame %0d", i - 1, ring_out_data,
+                               ring_out_frame));
+        if (i == 8 && ring_out_frame)
+          bench_fail("test mode: ring_out_frame high after the frame");
+        ring_in_frame = i < 7;
+        ring_in_data = i < 7 ? bytes[i] : 8'h00;
+      end
+      idle_cycles(pick(4));
+    end
+    test_mode = 0;
+    ring_lock.put();
+    ring_lock.get();
+    ring_reset();
+    ring_lock.put();
+    repeat (3) @(negedge ring_clk);
+    ring_check(ADDR_INFO);
+    ring_check(8'h00);
 
     // remapping commit under traffic, with refused writes behind it
     remapped = set_a(300);
@@ -1412,6 +1526,12 @@ module dtf_tb;
   endtask
 
   // MEMORY BIST
+  // A run is 1,280 March C- cycles and the 128-cycle clear, plus 12 or 13 cycles from the COMMAND write to the restart
+  // stamp: 5 or 6 core edges until the ring raises its request, two synchronizer edges, and five register steps
+  // (command decode, march start, march end, clear start, clear end).
+  localparam longint BIST_CYCLES_MIN = 1280 + 128 + 12;
+  localparam longint BIST_CYCLES_MAX = 1280 + 128 + 13;
+
   task automatic bist_run(output longint cycles, output bit [31:0] status);
     longint start;
     int reads;
@@ -1428,6 +1548,9 @@ module dtf_tb;
     end while (status[0] || status[8] || !status[9]);
     wait_restarts(3000, "BIST");
     cycles = scoreboard.restart_stamps[$] - start;
+    if (cycles < BIST_CYCLES_MIN || cycles > BIST_CYCLES_MAX)
+      bench_fail($sformatf("BIST took %0d cycles from BIST_START to its restart, not %0d to %0d", cycles,
+                           BIST_CYCLES_MIN, BIST_CYCLES_MAX));
   endtask
 
   task automatic bist_refused();
@@ -1520,25 +1643,74 @@ module dtf_tb;
       bench_fail($sformatf("%0d updates after BIST, 64 stores", scoreboard.taken_log.size()));
   endtask
 
+  // The fault kind follows bank and macro type, so every kind meets every macro type.
+  function automatic void set_fault(int macro);
+    dtf_fault_pkg::corrupt_macro = macro;
+    dtf_fault_pkg::corrupt_kind = (macro / 3 + macro % 3) % 3;
+    dtf_fault_pkg::corrupt_bit = pick(64);
+    dtf_fault_pkg::corrupt_word = pick(macro % 3 == 0 ? 127 : 63);
+  endfunction
+
+  task automatic check_bist_fail(int macro, bit [31:0] status);
+    bit [31:0] value;
+    realtime when;
+    ring_read(ADDR_BIST_FAIL, value, when);
+    $display("BIST with macro %0d faulty (kind %0d, bit %0d, word %0d): BIST_FAIL %08h, STATUS %08h", macro,
+             dtf_fault_pkg::corrupt_kind, dtf_fault_pkg::corrupt_bit, dtf_fault_pkg::corrupt_word, value, status);
+    if (macro < 24) begin
+      if (value != 32'(1) << macro || status[10])
+        bench_fail($sformatf("BIST_FAIL %08h, STATUS %08h with macro %0d faulty", value, status, macro));
+    end else if (value != 0 || !status[10]) begin
+      bench_fail($sformatf("BIST_FAIL %08h, STATUS %08h with good macros", value, status));
+    end
+  endtask
+
   task automatic test_mbist_fault();
-    int macros [4] = '{13, 0, 23, 255};
+    int order [24];
     longint cycles;
     bit [31:0] status;
     bit [31:0] value;
     realtime when;
-    foreach (macros[i]) begin
-      dtf_fault_pkg::corrupt_macro = macros[i];
-      bist_run(cycles, status);
+
+    section("core reset inside a BIST run after a fail");
+    for (int round = 0; round < 3; round++) begin
+      int macro;
+      macro = pick(24);
+      set_fault(macro);
+      ring_write(ADDR_COMMAND, 32'h2, ACTION_BIST);
+      wait_not_busy(status);
+      idle_cycles(300 + pick(1000));
+      core_reset();
+      dtf_fault_pkg::corrupt_macro = 255;
+      wait_restarts(2000, "core reset inside BIST");
+      #(4 * SNAPSHOT_AGE);
+      read_status(status);
       ring_read(ADDR_BIST_FAIL, value, when);
-      $display("BIST with macro %0d corrupted: BIST_FAIL %08h, STATUS %08h, %0d cycles", macros[i], value, status,
-               cycles);
-      if (macros[i] < 24) begin
-        if (value != 32'(1) << macros[i] || status[10])
-          bench_fail($sformatf("BIST_FAIL %08h, STATUS %08h with macro %0d corrupted", value, status, macros[i]));
-      end else if (value != 0 || !status[10]) begin
-        bench_fail($sformatf("BIST_FAIL %08h, STATUS %08h with good macros", value, status));
-      end
+      if (value != 0 || status[11:8] != 0 || status[3] || status[0])
+        bench_fail($sformatf("BIST_FAIL %08h, STATUS %08h after a core reset inside a BIST run", value, status));
+      bist_run(cycles, status);
+      check_bist_fail(255, status);
     end
+
+    section("a fault in every macro");
+    foreach (order[i])
+      order[i] = i;
+    for (int i = 23; i > 0; i--) begin
+      int j;
+      int keep;
+      j = pick(i + 1);
+      keep = order[i];
+      order[i] = order[j];
+      order[j] = keep;
+    end
+    foreach (order[i]) begin
+      set_fault(order[i]);
+      bist_run(cycles, status);
+      check_bist_fail(order[i], status);
+    end
+    dtf_fault_pkg::corrupt_macro = 255;
+    bist_run(cycles, status);
+    check_bist_fail(255, status);
   endtask
 
   // STATUS SNAPSHOT
@@ -1550,12 +1722,14 @@ module dtf_tb;
     reads = 0;
     fork
       begin
+        // The last store of ports 4 to 7 meets a full queue and carries core ID p + 8, which the marker-only entry
+        // behind it must carry too.
         for (int cycle = 0; cycle < 3000; cycle++) begin
           @(negedge clk);
           clear_pins();
           for (int p = 0; p < 8; p++)
             if (cycle < 2500 || p < 4)
-              drive_store(p, 8 * pick(128) + p % 4, unique_value(p), 8'hFF);
+              drive_store(p, 8 * pick(128) + p % 4, unique_value(p), 8'hFF, cycle == 2499 && p >= 4 ? p + 8 : p);
         end
         @(negedge clk);
         clear_pins();
@@ -1636,11 +1810,10 @@ module dtf_tb;
     believed = '0;
     num_ranges = 4;
     clear_pins();
-    if (test_name == "mbist_fault")
-      dtf_fault_pkg::corrupt_macro = 13;
     scoreboard = new(MAX_RANGES);
     scoreboard.verbose = $test$plusargs("verbose");
-    limit = test_name == "lost_saturation" ? 90000.0 : test_name == "resets" ? 60000.0 : 30000.0;
+    limit = test_name == "lost_saturation" || test_name == "equal_stamps" ? 90000.0 :
+            test_name == "resets" || test_name == "mbist_fault" ? 60000.0 : 30000.0;
     fork
       begin
         #(limit * period_ns);
