@@ -149,7 +149,8 @@ Second review
      - medium
      - One operation per cycle, each write done before the next address is
        read: 1,280 operation cycles.
-     - ``mbist`` (cycle count)
+     - ``mbist_fault`` (coupling fault in every macro), ``mbist`` (cycle
+       count)
    * - S5
      - The plan both reset and did not reset the programming registers on
        ring reset.

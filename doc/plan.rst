@@ -694,7 +694,9 @@ specification cycle by cycle from the pins to the survivor-queue entry, takes
 the credit returns from the handshakes that it sees on ``tr``, and predicts
 the content and order of the output stream exactly. Bench assertions hold
 the release window, the sort order and the latency (a store that meets no
-contention carries the stamp of its presentation plus 3).
+contention carries the stamp of its presentation plus 3). While ``tr_ready``
+stays high, each message must be on the output in exactly the cycle that the
+release rule gives.
 
 .. list-table::
    :header-rows: 1
@@ -721,8 +723,25 @@ contention carries the stamp of its presentation plus 3).
    * - ``mbist``
      - BIST pass, cycle count, restart, refusal; the power workload
    * - ``mbist_fault``
-     - a corrupted macro reported by index
+     - a fault in each of the 24 macros reported by index: a read bit stuck
+       at 1 or 0, and a write that also flips a bit of the word above
    * - ``snapshot``
      - status reads of changing counters, no torn value
    * - ``random``
      - mixed random traffic, stalls and commits
+
+Of the mutants that sign-off draws by default, 28 of 30 over all modules and
+19 of 20 in control logic are caught. Three survive, each shown by reasoning
+and by a hand-made copy that passes every run:
+
+- The pop select of a head queue's eligibility (``dtf_order_arb``) is
+  equivalent in reachable states. A successor reaches next or prefetch at
+  least 5 cycles after its stamp, so the candidate's window compare is 0
+  whenever the select uses it.
+- One bit of the age compare in ``dtf_stamp_compare`` decides only when two
+  stamps first differ in bit 28, which needs ``now`` of 2^28 cycles or more.
+  Nine other instances of the same kind of mutant, at lower bits and other
+  bank pairs, are caught by ``equal_stamps``.
+- A lost reset of one port's watch-stage valid flag is invisible under the
+  32-cycle minimum reset: matching turns off at the first reset edge, and the
+  port queue is in reset through the edges that could take the store.
