@@ -23,6 +23,11 @@ synth floorplan place ci-flow:
 early: ci-flow
 	$(SIGNOFF) --early $(PLACED)
 
+# SIGN-OFF
+# From a clean checkout, the flow to GDS, the own checks and the whole sign-off run.
+signoff:
+	$(FLOW) signoff
+
 # FOUR-STATE RUN
 # The check must pass on the netlist and fail when the resets are left out.
 NETLIST ?= build/flow/dtf/1_synth.v

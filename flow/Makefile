@@ -6,16 +6,23 @@ ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_speed.script
 RTL_FILES ?= $(patsubst $(ROOT)/%,%,$(sort $(wildcard $(ROOT)/rtl/*.sv)))
 
 B := $(ROOT)/$(BUILD)
+# Each stage's run time is appended to times.txt.
+TIME = /usr/bin/time -a -o $(B)/times.txt -f "$(notdir $(basename $@)) %e s"
 TOOL_ENV := cd $(ROOT) && BUILD=$(BUILD) THREADS=$(THREADS) TMPDIR=/tmp
 OPENROAD := openroad -no_init -no_splash -exit
 SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP := $(ROOT)/flow/setup.tcl
+OWN_CHECKS := scan_shift scan_shift_broken_chain xcheck vt_mix floorplan clock_tree
 
-.PHONY: synth floorplan global place ci-flow checks check-tests clean FORCE
+.PHONY: synth floorplan global place cts route final signoff own-checks $(addprefix own-,$(OWN_CHECKS)) ci-flow \
+  checks check-tests clean FORCE
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 global: $(B)/3_global.odb
 place: $(B)/3_place.odb $(B)/3_place.reports $(B)/3_place.png
+cts: $(B)/4_cts.odb $(B)/4_cts.reports
+route: $(B)/5_2_route.odb
+final: $(B)/6_final.gds $(B)/6_final.reports $(B)/6_final.png
 ci-flow: $(B)/3_global.odb checks check-tests
 
 # STAGE FINGERPRINTS
@@ -34,29 +41,83 @@ $(B)/2_floorplan.hash: $(B)/1_synth.v FORCE
 	$(call fingerprint,$(B)/1_synth.v $(SETUP) $(addprefix $(ROOT)/flow/,floorplan.tcl macros.tcl pins.tcl power.tcl) $(ROOT)/scripts/scan_swap.tcl,)
 
 $(B)/3_global.hash: $(B)/2_floorplan.odb FORCE
-	$(call fingerprint,$(B)/2_floorplan.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/global_place.tcl,)
+	$(call fingerprint,$(B)/2_floorplan.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/global_place.tcl $(ROOT)/scripts/scan_stitch.tcl,)
 
 $(B)/3_place.hash: $(B)/3_global.odb FORCE
 	$(call fingerprint,$(B)/3_global.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/detail_place.tcl,)
 
+$(B)/4_1_cts.hash: $(B)/3_place.odb FORCE
+	$(call fingerprint,$(B)/3_place.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/clock_tree.tcl,)
+
+$(B)/4_2_repair.hash: $(B)/4_1_cts.odb FORCE
+	$(call fingerprint,$(B)/4_1_cts.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/timing_repair.tcl,)
+
+$(B)/4_cts.hash: $(B)/4_2_repair.odb FORCE
+	$(call fingerprint,$(B)/4_2_repair.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/shift_hold.tcl,)
+
+$(B)/5_1_grt.hash: $(B)/4_cts.odb FORCE
+	$(call fingerprint,$(B)/4_cts.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/global_route.tcl,)
+
+$(B)/5_2_route.hash: $(B)/5_1_grt.odb FORCE
+	$(call fingerprint,$(B)/5_1_grt.odb $(SETUP) $(ROOT)/flow/detail_route.tcl,)
+
+$(B)/6_final.hash: $(B)/5_2_route.odb FORCE
+	$(call fingerprint,$(B)/5_2_route.odb $(SETUP) $(ROOT)/flow/final.tcl,)
+
 # STAGES
 $(B)/1_synth.v: $(B)/1_synth.hash
 	$(TOOL_ENV) SYNTH_DIR=$(BUILD) RTL_FILES="$(RTL_FILES)" SYNTH_PARAMETERS="$(if $(NUM_RANGES),NUM_RANGES $(NUM_RANGES))" \
-	  ABC_SCRIPT=$(ABC_SCRIPT) CLOCK_PERIOD_PS=941 yosys -c flow/synth.tcl > $(B)/1_synth.log 2>&1 \
+	  ABC_SCRIPT=$(ABC_SCRIPT) CLOCK_PERIOD_PS=941 $(TIME) yosys -c flow/synth.tcl > $(B)/1_synth.log 2>&1 \
 	  || { tail -20 $(B)/1_synth.log; exit 1; }
 	tclsh $(ROOT)/scripts/vt_mix.tcl $@ > $(B)/1_synth.vt_mix || { cat $(B)/1_synth.vt_mix; exit 1; }
 	cat $(B)/1_synth.vt_mix
 
 $(B)/2_floorplan.odb: $(B)/2_floorplan.hash
-	$(TOOL_ENV) $(OPENROAD) flow/floorplan.tcl > $(B)/2_floorplan.log 2>&1 || { tail -20 $(B)/2_floorplan.log; exit 1; }
+	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/floorplan.tcl > $(B)/2_floorplan.log 2>&1 || { tail -20 $(B)/2_floorplan.log; exit 1; }
 
 $(B)/3_global.odb: $(B)/3_global.hash
-	$(TOOL_ENV) $(OPENROAD) flow/global_place.tcl > $(B)/3_global.log 2>&1 || { tail -20 $(B)/3_global.log; exit 1; }
+	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/global_place.tcl > $(B)/3_global.log 2>&1 || { tail -20 $(B)/3_global.log; exit 1; }
 
 $(B)/3_place.odb: $(B)/3_place.hash
-	$(TOOL_ENV) $(OPENROAD) flow/detail_place.tcl > $(B)/3_place.log 2>&1 || { tail -20 $(B)/3_place.log; exit 1; }
+	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/detail_place.tcl > $(B)/3_place.log 2>&1 || { tail -20 $(B)/3_place.log; exit 1; }
 	tclsh $(ROOT)/scripts/vt_mix.tcl $(B)/3_place.v > $(B)/3_place.vt_mix || { cat $(B)/3_place.vt_mix; exit 1; }
 	cat $(B)/3_place.vt_mix
+
+$(B)/4_1_cts.odb: $(B)/4_1_cts.hash
+	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/clock_tree.tcl > $(B)/4_1_cts.log 2>&1 || { tail -20 $(B)/4_1_cts.log; exit 1; }
+
+$(B)/4_2_repair.odb: $(B)/4_2_repair.hash
+	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/timing_repair.tcl > $(B)/4_2_repair.log 2>&1 || { tail -20 $(B)/4_2_repair.log; exit 1; }
+
+$(B)/4_cts.odb: $(B)/4_cts.hash
+	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/shift_hold.tcl > $(B)/4_cts.log 2>&1 || { tail -20 $(B)/4_cts.log; exit 1; }
+
+$(B)/5_1_grt.odb: $(B)/5_1_grt.hash
+	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/global_route.tcl > $(B)/5_1_grt.log 2>&1 || { tail -20 $(B)/5_1_grt.log; exit 1; }
+
+$(B)/5_2_route.odb: $(B)/5_2_route.hash
+	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/detail_route.tcl > $(B)/5_2_route.log 2>&1 || { tail -20 $(B)/5_2_route.log; exit 1; }
+
+$(B)/6_final.odb: $(B)/6_final.hash
+	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/final.tcl > $(B)/6_final.log 2>&1 || { tail -20 $(B)/6_final.log; exit 1; }
+	tclsh $(ROOT)/scripts/vt_mix.tcl $(B)/6_final.v > $(B)/6_final.vt_mix || { cat $(B)/6_final.vt_mix; exit 1; }
+	cat $(B)/6_final.vt_mix
+
+# GDS
+# KLayout reads the DEF with the platform's technology and layer map, and the kit's cell layouts replace the LEF
+# outlines. The register files have no layout in the kit, so they stay empty cells.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+STREAM_LEFS := $(addprefix $(PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+STREAM_GDS := $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+
+$(B)/6_final.gds: $(B)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+	  --output $(B)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(B)
+	cd $(B) && GDS_ALLOW_EMPTY='fakeregfile_.*' $(TIME) klayout -zz -rd design_name=dtf -rd in_def=6_final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=6_final.gds.new -rd tech_file=klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > 6_final.gds.log 2>&1 || { tail -20 6_final.gds.log; exit 1; }
+	mv $@.new $@
 
 # REPORTS AND CHECKS
 MODES := func bist shift
@@ -67,9 +128,23 @@ $(B)/3_place.reports: $(B)/3_place.odb $(SDC_FILES) $(ROOT)/flow/timing_report.t
 	done
 	touch $@
 
-$(B)/3_place.png: $(B)/3_place.odb $(ROOT)/flow/picture.tcl
-	$(TOOL_ENV) STAGE=3_place QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
-	  > $(B)/3_place.picture.log 2>&1 || { tail -5 $(B)/3_place.picture.log; exit 1; }
+$(B)/%.png: $(B)/%.odb $(ROOT)/flow/picture.tcl
+	$(TOOL_ENV) STAGE=$* QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/picture.tcl \
+	  > $(B)/$*.picture.log 2>&1 || { tail -5 $(B)/$*.picture.log; exit 1; }
+
+$(B)/4_cts.reports: $(B)/4_cts.odb $(SDC_FILES) $(ROOT)/flow/timing_report.tcl
+	for mode in $(MODES); do for corner in slow fast; do \
+	  $(TOOL_ENV) MODE=$$mode STAGE=4_cts CORNERS=$$corner $(OPENROAD) flow/timing_report.tcl \
+	    > $(B)/4_cts_$${mode}_$$corner.timing.log 2>&1 || { tail -20 $(B)/4_cts_$${mode}_$$corner.timing.log; exit 1; }; \
+	done; done
+	touch $@
+
+$(B)/6_final.reports: $(B)/6_final.odb $(SDC_FILES) $(ROOT)/flow/timing_report.tcl
+	for mode in $(MODES); do for corner in slow fast; do \
+	  $(TOOL_ENV) MODE=$$mode STAGE=6_final CORNERS=$$corner $(OPENROAD) flow/timing_report.tcl \
+	    > $(B)/6_final_$${mode}_$$corner.timing.log 2>&1 || { tail -20 $(B)/6_final_$${mode}_$$corner.timing.log; exit 1; }; \
+	done; done
+	touch $@
 
 checks: $(B)/3_global.odb
 	for mode in $(MODES); do \
@@ -95,6 +170,60 @@ check-tests: $(B)/3_global.odb
 	if $(TOOL_ENV) CHECK_DB=$(BUILD)/3_global.odb MODE=func SDC=tests/cases/sdc_unconstrained.sdc $(OPENROAD) \
 	  scripts/sdc_check.tcl > $(B)/sdc_unconstrained.log 2>&1; then exit 1; fi
 	grep -q "output tr_valid has no output delay" $(B)/sdc_unconstrained.log
+	if $(TOOL_ENV) CHECK_DB=$(BUILD)/3_global.odb $(OPENROAD) tests/cases/floorplan_broken_chain.tcl \
+	  > $(B)/floorplan_broken_chain.log 2>&1; then exit 1; fi
+	grep -q "floorplan check: FAIL chain [0-9]* forks or breaks" $(B)/floorplan_broken_chain.log
+	if cd $(ROOT) && tclsh scripts/open_items.tcl tests/cases/own_check_unlisted.txt tests/cases/own_check_pending \
+	  > $(B)/own_check_unlisted.log; then exit 1; fi
+	grep -q "open items: FAIL own check scan_shift failed and has no row" $(B)/own_check_unlisted.log
+
+# SIGN-OFF
+# The build to GDS, the project's own checks on the final layout and the sign-off command. Every part runs, and the
+# target fails at the end if any part failed. An own check that fails must stand in signoff/pending under its name.
+SIGNOFF_OUT ?= build/signoff/dtf
+signoff: final
+	status=0; \
+	$(MAKE) -f $(ROOT)/flow/Makefile own-checks || status=1; \
+	cd $(ROOT) && signoff run signoff/dtf.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	exit $$status
+
+own-checks: $(B)/6_final.odb
+	rm -f $(B)/own_checks.txt
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) -f $(ROOT)/flow/Makefile own-$$check > $(B)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$$check $$result" >> $(B)/own_checks.txt; \
+	done
+	cat $(B)/own_checks.txt
+	cd $(ROOT) && tclsh scripts/open_items.tcl $(B)/own_checks.txt signoff/pending
+
+own-scan_shift: $(B)/6_final.odb
+	cd $(ROOT) && tclsh scripts/scan_shift_sim.tcl $(B)/6_final.v $(B)/scan_shift $(THREADS)
+
+# A chain broken in the final netlist must fail the scan shift simulation.
+own-scan_shift_broken_chain: $(B)/6_final.odb
+	$(TOOL_ENV) CHECK_DB=$(BUILD)/6_final.odb NETLIST=$(BUILD)/scan_broken_chain.v $(OPENROAD) \
+	  tests/cases/scan_broken_chain.tcl
+	if cd $(ROOT) && tclsh scripts/scan_shift_sim.tcl $(B)/scan_broken_chain.v $(B)/scan_broken_chain $(THREADS) \
+	  > $(B)/scan_broken_chain.log 2>&1; then exit 1; fi
+	grep "scan shift: FAIL chain" $(B)/scan_broken_chain.log
+
+own-xcheck: $(B)/6_final.odb
+	cd $(ROOT) && $(MAKE) xcheck NETLIST=$(BUILD)/6_final.v
+
+own-vt_mix: $(B)/6_final.odb
+	tclsh $(ROOT)/scripts/vt_mix.tcl $(B)/6_final.v
+
+own-floorplan: $(B)/6_final.odb
+	$(TOOL_ENV) CHECK_DB=$(BUILD)/6_final.odb FINAL_LAYOUT=1 $(OPENROAD) scripts/floorplan_check.tcl
+
+# The tree at every pin, in each mode and corner. The constraints set no clock slew limit, so the figures are
+# recorded and not judged.
+own-clock_tree: $(B)/6_final.odb
+	for mode in $(MODES); do for corner in slow fast; do \
+	  $(TOOL_ENV) MODE=$$mode STAGE=6_final CORNERS=$$corner $(OPENROAD) scripts/clock_tree_report.tcl \
+	    > $(B)/6_final_clock_tree_$${mode}_$$corner.log 2>&1 || { tail -20 $(B)/6_final_clock_tree_$${mode}_$$corner.log; exit 1; }; \
+	  grep "^clock tree" $(B)/6_final_clock_tree_$${mode}_$$corner.log || exit 1; \
+	done; done
 
 clean:
 	rm -rf $(B)

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 read_db $build/3_global.odb
-read_sdc constraints/dtf_func.sdc
+read_flow_constraints
 load_parasitics_estimate $platform
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 
 read_db $build/2_floorplan.odb
-read_sdc constraints/dtf_func.sdc
+read_flow_constraints
 load_parasitics_estimate $platform
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -11,6 +11,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 remove_buffers
 buffer_ports
 global_placement -timing_driven -routability_driven -density $place_density
+
+# SCAN CHAINS
+source scripts/scan_stitch.tcl
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR

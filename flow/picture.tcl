@@ -8,7 +8,11 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Shape Types/*" visible true
+# Routed stages show their signal and clock wires, earlier ones only the cells.
+set routed [expr {[string index $::env(STAGE) 0] >= 5}]
 gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Nets/Signal" visible $routed
+gui::set_display_controls "Nets/Clock" visible $routed
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true

@@ -12,15 +12,28 @@ proc bus {name width} {
   return $bits
 }
 
-# Pins spread evenly over an edge segment, with half a step left at each end.
+# Pins spread evenly over an edge segment, with half a step left at each end. Each pin's centre sits on a track of its
+# layer, since the detailed router cannot reach a pin between tracks on the notch's edges.
+proc on_track {layer position vertical} {
+  set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$vertical} {
+    lassign [$grid getGridPatternY 0] origin count pitch
+  } else {
+    lassign [$grid getGridPatternX 0] origin count pitch
+  }
+  set dbu [expr {round($position * $::dbu)}]
+  return [expr {double($origin + round(double($dbu - $origin) / $pitch) * $pitch) / $::dbu}]
+}
+
 proc spread {pins layer from to fixed vertical} {
   set step [expr {($to - $from) / [llength $pins]}]
   set position [expr {$from + $step / 2}]
   foreach pin $pins {
+    set track [on_track $layer $position $vertical]
     if {$vertical} {
-      place_pin -pin_name $pin -layer $layer -location [list $fixed $position] -pin_size [list $::pin_length 0.024]
+      place_pin -pin_name $pin -layer $layer -location [list $fixed $track] -pin_size [list $::pin_length 0.024]
     } else {
-      place_pin -pin_name $pin -layer $layer -location [list $position $fixed] -pin_size [list 0.024 $::pin_length]
+      place_pin -pin_name $pin -layer $layer -location [list $track $fixed] -pin_size [list 0.024 $::pin_length]
     }
     set position [expr {$position + $step}]
   }

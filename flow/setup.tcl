@@ -46,6 +46,15 @@ set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN*}
 set place_density 0.60
+set routing_adjustment 0.25
+set route_iterations 20
+
+# The flow times function mode with scan_en left free, so that scan_en gets a buffer tree and the shift paths from
+# QN to SI get hold repair along with the functional ones.
+proc read_flow_constraints {} {
+  read_sdc constraints/dtf_func.sdc
+  unset_case_analysis [get_ports scan_en]
+}
 
 proc load_parasitics_estimate {platform} {
   source $platform/setRC.tcl

@@ -3,19 +3,35 @@ source flow/setup.tcl
 set mode $::env(MODE)
 set stage $::env(STAGE)
 read_db $build/$stage.odb
+
+# From the clock tree on, clocks are propagated and the port budgets count from the built tree.
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/dtf_$mode.sdc
 load_parasitics_estimate $platform
-estimate_parasitics -placement
+if {[file exists $build/$stage.spef]} {
+  read_spef $build/$stage.spef
+} elseif {[string index $stage 0] >= 5} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
-# SETUP AT THE SLOW CORNER
-set report $build/reports/${stage}_$mode
+# SETUP AND HOLD
+set report $build/reports/${stage}_${mode}_[join $corners _]
 file mkdir $build/reports
 check_setup -verbose > $report.check_setup
 report_worst_slack -max > $report.summary
+report_worst_slack -min >> $report.summary
 report_tns -max >> $report.summary
+report_tns -min >> $report.summary
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format summary >> $report.summary
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format summary >> $report.summary
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
   -digits 1 > $report.paths
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} \
+  -digits 1 >> $report.paths
 set file [open $report.summary r]
 puts [read $file]
 close $file

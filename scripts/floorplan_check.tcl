@@ -59,6 +59,7 @@ set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -75,7 +76,11 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * $area / $core_area}]
 puts [format "floorplan check: cells and macros %.1f um2, utilization over the L %.1f%% (floorplan %.0f%%)" \
   $area $utilization $target_utilization]
-if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+# The outline is fixed by the utilization at the floor plan. On the final layout, where the tree and the repair
+# buffers have joined, the figure is reported only.
+if {[info exists ::env(FINAL_LAYOUT)]} {
+  puts "floorplan check: utilization of the final layout, fill left out, is reported and not judged"
+} elseif {abs($utilization - $target_utilization) > $utilization_tolerance} {
   fail [format "utilization %.1f%% is more than %.0f points off %.0f%%" $utilization $utilization_tolerance \
     $target_utilization]
 }
@@ -299,6 +304,104 @@ foreach net_name {VDD VSS} {
     fail "supply net $net_name has no block pin"
   } elseif {![check_power_grid -net $net_name -floorplanning]} {
     fail "the grid of $net_name is not in one piece"
+  }
+}
+
+# SCAN CHAINS
+# Each chain is traced from scan_in[i] through buffers and inverters to an SI pin, and from each flop's QN on to the
+# next SI pin or to scan_out[i]. Every scan flop lies on exactly one chain, the chains are balanced within 10%, and
+# none ends on a synchronizer's first stage.
+set chain_count 16
+set chain_balance 0.10
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  set visited [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    if {[dict exists $visited [$current getName]]} continue
+    dict set visited [$current getName] 1
+    foreach bterm [$current getBTerms] {
+      if {[string match "scan_out*" [$bterm getName]]} {
+        lappend found [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "SDFHx1_ASAP7_75t_L"} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set chain_lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    fail "scan_in\[$chain\] drives nothing"
+    continue
+  }
+  set loads [scan_loads [$bterm getNet]]
+  set length 0
+  set last ""
+  while {1} {
+    if {[llength $loads] != 1} {
+      fail "chain $chain forks or breaks after [expr {$last eq "" ? "scan_in\[$chain\]" : [$last getName]}]"
+      break
+    }
+    lassign [lindex $loads 0] kind target
+    if {$kind eq "port"} {
+      if {$target ne "scan_out\[$chain\]"} {
+        fail "chain $chain ends on $target"
+      }
+      break
+    }
+    set name [$target getName]
+    if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+      fail "chain $chain reaches $name twice or a flop that is no scan flop"
+      break
+    }
+    dict set scan_flops $name 1
+    incr length
+    set last $target
+    set output [$target findITerm QN]
+    set loads [expr {[$output getNet] eq "NULL" ? {} : [scan_loads [$output getNet]]}]
+  }
+  if {$last ne "" && [string match "*sync.first*" [$last getName]]} {
+    fail "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  lappend chain_lengths $length
+}
+set unchained 0
+dict for {name on_chain} $scan_flops {
+  if {!$on_chain} {
+    incr unchained
+  }
+}
+if {$unchained > 0} {
+  fail "$unchained scan flops lie on no chain"
+}
+if {[llength $chain_lengths] == $chain_count} {
+  set shortest [tcl::mathfunc::min {*}$chain_lengths]
+  set longest [tcl::mathfunc::max {*}$chain_lengths]
+  puts "floorplan check: scan chains of $shortest to $longest flops ($chain_lengths)"
+  if {$longest > (1.0 + $chain_balance) * $shortest} {
+    fail "scan chains of $shortest to $longest flops differ by more than 10%"
   }
 }
 

@@ -60,6 +60,7 @@ lappend stripes $stripe
 
 # CHAINS
 set tie_net [$block findNet scan_tie_low]
+$tie_net setDoNotTouch 0
 set chain_lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set stripe [lindex $stripes $chain]

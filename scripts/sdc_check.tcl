@@ -104,12 +104,17 @@ proc behind_clock_gate {cell} {
   }
   return 0
 }
+# A scan input whose launching flops all sit behind such gates is untimed for the same reason.
 proc gated_only {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] == 1} {
-    return [behind_clock_gate [get_cells -of_objects $pin]]
+    if {[behind_clock_gate [get_cells -of_objects $pin]]} {
+      return 1
+    }
+    set starts [get_fanin -to $pin -startpoints_only -only_cells]
+  } else {
+    set starts [get_fanin -to [get_ports $name] -startpoints_only -only_cells]
   }
-  set starts [get_fanin -to [get_ports $name] -startpoints_only -only_cells]
   if {[llength $starts] == 0} {
     return 0
   }

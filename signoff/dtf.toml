@@ -101,6 +101,79 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it, so the synthesized netlist has none"
 
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.command_acknowledge", "u_control.snapshot_acknowledge", "u_control.core_active",
+  "u_ring.command_bist", "u_ring.command_request", "u_ring.snapshot_request"]
+reason = "request and acknowledge levels of the command and snapshot handshakes, and the core's out-of-reset flag, each held until the other side answers and taken through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first"]
+reason = "asynchronous assertion, release through the core's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring.u_reset_sync.first"]
+reason = "asynchronous assertion, release through the ring's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_registers.ranges"]
+to = ["u_control.active_ranges"]
+reason = "range registers are copied in the commit sequence only after the synchronized request, and the ring refuses writes to them until the synchronized acknowledge falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.snapshot_lost", "u_control.snapshot_fail", "u_control.snapshot_bist_state"]
+to = ["u_ring.lost", "u_ring.bist_fail", "u_ring.bist_state"]
+reason = "the snapshot is held in the core from before its acknowledge rises until the next request, and the ring loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.u_reset_sync.q"]
+to = ["scan_out"]
+reason = "a scan chain leaves through scan_out after a ring flop; the port carries data only in scan shift, where the ring domain runs on clk"
+
 # POWER
+# The supply enters the M9 mesh at the specification's feed points, 54 um apart across the straps and 50 um along
+# them, on every fifth strap of each rail.
 [power]
 workload = "test=mbist"
+sources.VDD = [
+  ["M9", 27.38, 15.0],
+  ["M9", 27.38, 65.0],
+  ["M9", 27.38, 115.0],
+  ["M9", 27.38, 165.0],
+  ["M9", 81.38, 15.0],
+  ["M9", 81.38, 65.0],
+  ["M9", 81.38, 115.0],
+  ["M9", 81.38, 165.0],
+  ["M9", 135.38, 15.0],
+  ["M9", 135.38, 65.0],
+  ["M9", 135.38, 115.0],
+  ["M9", 135.38, 165.0],
+  ["M9", 189.38, 15.0],
+  ["M9", 189.38, 65.0],
+]
+sources.VSS = [
+  ["M9", 3.78, 15.0],
+  ["M9", 3.78, 65.0],
+  ["M9", 3.78, 115.0],
+  ["M9", 3.78, 165.0],
+  ["M9", 57.78, 15.0],
+  ["M9", 57.78, 65.0],
+  ["M9", 57.78, 115.0],
+  ["M9", 57.78, 165.0],
+  ["M9", 111.78, 15.0],
+  ["M9", 111.78, 65.0],
+  ["M9", 111.78, 115.0],
+  ["M9", 111.78, 165.0],
+  ["M9", 165.78, 15.0],
+  ["M9", 165.78, 65.0],
+  ["M9", 219.78, 15.0],
+  ["M9", 219.78, 65.0],
+]

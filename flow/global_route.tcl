@@ -1,0 +1,30 @@
+source flow/setup.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_flow_constraints
+load_parasitics_estimate $platform
+set_dont_use $dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+# GLOBAL ROUTE
+# A quarter of each signal layer's capacity is held back for the detailed router.
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_adjustment
+file mkdir $build/reports
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ANTENNAS
+# The kit's technology LEF states no antenna rules, so the check finds nothing to repair; it runs so that a rule in a
+# later LEF would show.
+check_antennas -report_file $build/reports/5_1_antennas.log
+repair_antennas
+check_placement -verbose
+
+global_connect
+write_db $build/5_1_grt.odb
