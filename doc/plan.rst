@@ -564,13 +564,26 @@ DFT
 ---
 
 - Full scan with 16 chains balanced within 10%. Flops are swapped to SDFH
-  and stitched by location by our own odb script. SDFH has only QN, so chains
-  invert.
+  before placement and stitched by location after global placement by our
+  own odb script (scripts/scan_stitch.tcl). SDFH has only QN, so chains
+  invert. No chain ends on the first stage of a synchronizer.
 - Clock gates through ``dtf_clock_gate`` (ICG cell, test enable from
   ``scan_en``) on the wide enabled registers: queue entries, bank stage
   registers, head registers and the active range set.
 - Scan ports stand in the RTL with ``scan_out`` tied low until stitched.
   ``test_mode`` selects the ring domain's clock in scan.
+- The test input of the ring clock mux is fed from the ungated part of the
+  ``clk`` tree at the depth that brings the ring flops in with the core's
+  flops in scan shift. Hung as a leaf of the tree, it put the ring flops
+  about 440 ps late, and shift hold repair then loaded the ring's scan hops
+  with delay that function mode's crossing budgets cannot carry.
+- The register files' clock pins are taken off the tree before it is built
+  and join it after, each pair through its own BUFx12f driven two buffers
+  above the nearest ungated flop, so that table and queue reads launch with
+  the flops around them.
+- A scan shift simulation (scripts/scan_shift_sim.tcl, Verilator on the
+  final netlist) shifts a pattern through all 16 chains and fails on any
+  chain that does not shift.
 
 Size
 ----
@@ -669,6 +682,20 @@ The figures are from the flow run recorded in runs/ at ``NUM_RANGES`` = 4.
   M9.
 - Power: M1 and M2 rails, M5 straps that also cross the macros' M4 supply
   pins, and an M8/M9 mesh. Signals stay on M1 to M7.
+- The M9 straps of each rail stand 10.8 um apart. The supply enters the mesh
+  at feed points on every fifth strap of a rail, 54 um apart across the
+  straps and 50 um along them (y = 15, 65, 115 and 165 um, the upper two
+  only west of the notch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - feed points on M9, x in um
+   * - VDD
+     - 27.38, 81.38, 135.38 at four heights, 189.38 at two
+   * - VSS
+     - 3.78, 57.78, 111.78 at four heights, 165.78 and 219.78 at two
 
 Timing at 941 ps
 ----------------

@@ -46,10 +46,12 @@ module dtf_xcheck_tb;
   end
 
   // CONTROL OUTPUTS
+  // scan_out is left out: once the chains are stitched it shows the last flop of each chain, which may be a data
+  // register that no reset clears.
   always @(posedge clk) begin
-    if (checking && ($isunknown(tr_valid) || $isunknown(scan_out))) begin
+    if (checking && $isunknown(tr_valid)) begin
       if (unknown < 5)
-        $display("XCHECK unknown at %0.3f ns: tr_valid %b scan_out %h", $realtime, tr_valid, scan_out);
+        $display("XCHECK unknown at %0.3f ns: tr_valid %b", $realtime, tr_valid);
       unknown = unknown + 1;
     end
   end
