@@ -173,6 +173,9 @@ check-tests: $(B)/3_global.odb
 	if $(TOOL_ENV) CHECK_DB=$(BUILD)/3_global.odb $(OPENROAD) tests/cases/floorplan_broken_chain.tcl \
 	  > $(B)/floorplan_broken_chain.log 2>&1; then exit 1; fi
 	grep -q "floorplan check: FAIL chain [0-9]* forks or breaks" $(B)/floorplan_broken_chain.log
+	if $(TOOL_ENV) CHECK_DB=$(BUILD)/3_global.odb $(OPENROAD) tests/cases/floorplan_ring_chain_end.tcl \
+	  > $(B)/floorplan_ring_chain_end.log 2>&1; then exit 1; fi
+	grep -q "floorplan check: FAIL chain 0 starts on the ring flop" $(B)/floorplan_ring_chain_end.log
 	if cd $(ROOT) && tclsh scripts/open_items.tcl tests/cases/own_check_unlisted.txt tests/cases/own_check_pending \
 	  > $(B)/own_check_unlisted.log; then exit 1; fi
 	grep -q "open items: FAIL own check scan_shift failed and has no row" $(B)/own_check_unlisted.log

@@ -7,10 +7,10 @@ load_parasitics_estimate $platform
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # DETAILED ROUTE
-# The access points that global routing found are stored in the database, so they are not searched again.
+# Pin access is searched again, since the repair after global routing added cells.
 file mkdir $build/reports
 detailed_route -output_drc $build/reports/5_2_route_drc.rpt -droute_end_iter $route_iterations \
-  -drc_report_iter_step 1 -no_pin_access -verbose 1
+  -drc_report_iter_step 1 -verbose 1
 check_antennas -report_file $build/reports/5_2_antennas.log
 
 write_db $build/5_2_route.odb

@@ -19,6 +19,23 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# REPAIR ON ROUTED WIRES
+# The routed wires to the register files' inputs are longer than placement estimated, which left up to 38 ps of hold
+# at FF on the stacked pair of bank 7. Setup and hold are repaired again on the global routes, and only the changed
+# nets are routed again.
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_last_gasp
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+  puts "global route: hold repair stopped early: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so the check finds nothing to repair; it runs so that a rule in a
 # later LEF would show.

@@ -358,6 +358,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set loads [scan_loads [$bterm getNet]]
   set length 0
+  set first ""
   set last ""
   while {1} {
     if {[llength $loads] != 1} {
@@ -378,12 +379,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     dict set scan_flops $name 1
     incr length
+    if {$last eq ""} {
+      set first $target
+    }
     set last $target
     set output [$target findITerm QN]
     set loads [expr {[$output getNet] eq "NULL" ? {} : [scan_loads [$output getNet]]}]
   }
   if {$last ne "" && [string match "*sync.first*" [$last getName]]} {
     fail "chain $chain ends on the synchronizer stage [$last getName]"
+  }
+  foreach {end flop} [list starts $first ends $last] {
+    if {$flop ne "" && [string match u_ring.* [$flop getName]]} {
+      fail "chain $chain $end on the ring flop [$flop getName]"
+    }
   }
   lappend chain_lengths $length
 }

@@ -42,6 +42,10 @@ if {$flop_count < $chain_count} {
   error "scan stitch: only $flop_count scan flops"
 }
 
+proc ring_unit {unit} {
+  return [string match u_ring.* [[lindex $unit 2 0] getName]]
+}
+
 # STRIPES
 set units [lsort -integer -index 0 $units]
 set target [expr {double($flop_count) / $chain_count}]
@@ -67,8 +71,27 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set half [expr {[llength $stripe] / 2}]
   set north [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
   set south [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+
+  # Ring flops leave the ends of a chain and follow its first core flop or lead to its last. Function mode times the
+  # scan ports against clk, so a ring flop at an end made a crossing of each port.
+  set chain_units [concat $north $south]
+  set leading {}
+  while {[llength $chain_units] > 0 && [ring_unit [lindex $chain_units 0]]} {
+    lappend leading [lindex $chain_units 0]
+    set chain_units [lrange $chain_units 1 end]
+  }
+  set trailing {}
+  while {[llength $chain_units] > 0 && [ring_unit [lindex $chain_units end]]} {
+    set trailing [linsert $trailing 0 [lindex $chain_units end]]
+    set chain_units [lrange $chain_units 0 end-1]
+  }
+  if {[llength $chain_units] < 2} {
+    error "scan stitch: chain $chain has fewer than two core flops"
+  }
+  set chain_units [concat [lrange $chain_units 0 0] $leading [lrange $chain_units 1 end-1] $trailing \
+    [lrange $chain_units end end]]
   set order {}
-  foreach unit [concat $north $south] {
+  foreach unit $chain_units {
     lappend order {*}[lindex $unit 2]
   }
 

@@ -132,12 +132,6 @@ from = ["u_control.snapshot_lost", "u_control.snapshot_fail", "u_control.snapsho
 to = ["u_ring.lost", "u_ring.bist_fail", "u_ring.bist_state"]
 reason = "the snapshot is held in the core from before its acknowledge rises until the next request, and the ring loads it on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "other"
-from = ["u_ring.u_reset_sync.q"]
-to = ["scan_out"]
-reason = "a scan chain leaves through scan_out after a ring flop; the port carries data only in scan shift, where the ring domain runs on clk"
-
 # POWER
 # The supply enters the M9 mesh at the specification's feed points, 54 um apart across the straps and 50 um along
 # them, on every fifth strap of each rail.
