@@ -115,9 +115,9 @@ $(B)/6_final.gds: $(B)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	  --output $(B)/klayout.lyt --lef-files $(STREAM_LEFS) --reference-dir $(B)
 	cd $(B) && GDS_ALLOW_EMPTY='fakeregfile_.*' $(TIME) klayout -zz -rd design_name=dtf -rd in_def=6_final.def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=6_final.gds.new -rd tech_file=klayout.lyt \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=6_final.new.gds -rd tech_file=klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > 6_final.gds.log 2>&1 || { tail -20 6_final.gds.log; exit 1; }
-	mv $@.new $@
+	mv $(B)/6_final.new.gds $@
 
 # REPORTS AND CHECKS
 MODES := func bist shift
