@@ -101,6 +101,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before placement and stitched after it, so the synthesized netlist has none"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["st*_addr[0]", "st*_addr[1]", "st*_addr[2]"]
+reason = "stores are watched by 64-bit word, and the byte enables stand for the byte offset, so address bits 2:0 are ignored"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

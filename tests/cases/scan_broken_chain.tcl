@@ -18,4 +18,5 @@ global_connect
 [$flop findITerm SI] disconnect
 [$flop findITerm SI] connect $tie_net
 puts "broken chain: [$flop getName]/SI tied low"
-write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L TAPCELL_ASAP7_75t_L} $::env(NETLIST)
+write_verilog -remove_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+  TAPCELL_ASAP7_75t_L} $::env(NETLIST)
