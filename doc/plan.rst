@@ -650,15 +650,17 @@ The core stands 1.08 um inside the die on every edge.
    * - quantity
      - value
    * - bounding box
-     - 233.928 x 180.900 um (1.29:1)
+     - 236.034 x 182.250 um (1.30:1), 43,017.2 um2
    * - notch
-     - x above 155.952 um, y above 108.540 um (a third of the width, 40% of the height)
+     - x above 157.356 um, y above 109.350 um, so 78.678 x 72.900 um
+       (a third of the width, 40% of the height)
    * - core L
-     - 35,784 um2
+     - 36,382.7 um2
    * - cells and macros
-     - 18,494 um2, 51.7% of the L
+     - 18,830.3 um2, 51.8% of the L
 
-The figures are from the flow run recorded in runs/ at ``NUM_RANGES`` = 4.
+The figures are from the floor plan of route 2 in runs/ at ``NUM_RANGES`` =
+4. This outline is fixed at RTL freeze.
 
 - Store pins stand on the west edge in core order, port 0 at the north
   end, each port's 117 pins in its own span. Capture flops, match and queue

@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow or of synthesis. Slack is setup slack at SS
-with ideal clocks and estimated wires, in func and bist, so every figure here
-rests on the SRAMs' typical-only views and is an estimate. Hold, overflow and
-DRC wait for the clock tree and routing.
+in func and bist, so every figure here rests on the SRAMs' typical-only views
+and is an estimate. Up to the CI check it is taken with ideal clocks and
+estimated wires. For the route runs it is sign-off's, with extracted
+parasitics, and hold is the worst of all modes and corners.
 
 .. list-table::
    :header-rows: 1
@@ -63,6 +64,24 @@ DRC wait for the clock tree and routing.
      - not run
      - not run
      - 12,838
+   * - route 1
+     - ``NUM_RANGES`` = 4, chains ending on ring flops
+     - GDS, whole sign-off
+     - -124.7
+     - -2,847
+     - -70.4 (shift, SS)
+     - 0
+     - 0 router, 324 M6.W.2
+     - 
+   * - route 2
+     - as route 1, ring flops inside the chains, repair on the global routes
+     - GDS, whole sign-off
+     - -46.1
+     - -973
+     - -69.2 (shift, SS)
+     - 0
+     - 0 router
+     - 
 
 Records
 -------
@@ -70,3 +89,6 @@ Records
 - sizing.rst: the first cell count and the choice of ``NUM_RANGES``.
 - placement.rst: placed timing, the RTL changes it called for, and the
   placement picture (placement.png).
+- route.rst: the two routed runs, their whole sign-off runs and what each
+  changed, with the final layout picture of route 2 (route.png, written by
+  flow/picture.tcl and reduced to 900 pixels wide).
