@@ -3,7 +3,7 @@ SIGNOFF := signoff run signoff/dtf.toml
 FLOW := $(MAKE) -f flow/Makefile
 PLACED := build/flow/dtf/3_global.odb
 
-.PHONY: ci bench mutants synth floorplan place ci-flow early xcheck signoff clean
+.PHONY: ci bench mutants synth floorplan place ci-flow early xcheck signoff pictures clean
 
 # CI
 ci:
@@ -27,6 +27,12 @@ early: ci-flow
 # From a clean checkout, the flow to GDS, the own checks and the whole sign-off run.
 signoff:
 	$(FLOW) signoff
+
+# PICTURES
+# The committed layout picture is the flow's final picture, reduced for the repository.
+pictures:
+	$(FLOW) final
+	convert build/flow/dtf/6_final.png -resize 900x -colors 64 runs/route.png
 
 # FOUR-STATE RUN
 # The check must pass on the netlist and fail when the resets are left out.

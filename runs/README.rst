@@ -91,4 +91,4 @@ Records
   placement picture (placement.png).
 - route.rst: the two routed runs, their whole sign-off runs and what each
   changed, with the final layout picture of route 2 (route.png, written by
-  flow/picture.tcl and reduced to 900 pixels wide).
+  flow/picture.tcl and reduced by ``make pictures``).
