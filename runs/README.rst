@@ -80,7 +80,7 @@ parasitics, and hold is the worst of all modes and corners.
      - -973
      - -69.2 (shift, SS)
      - 0
-     - 0 router
+     - 0 router, 326 M6.W.2
      - 
 
 Records

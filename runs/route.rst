@@ -135,5 +135,40 @@ What remains open, each with its cause:
   same M5-to-M8 via stacks leave M6 landing pads 1.6 um tall, which route 1's
   deck run flagged 324 times under M6.W.2.
 
+- The same grid leaves 326 markers of M6.W.2 (M6 at most 640 nm wide) at
+  the M6 landing pads of the M5-to-M8 via stacks. No other rule that stock
+  blocks keep clean has a marker.
+- One flop clock pin, ``u_bank6.entry_q[8]``, sees 60.069 ps of slew at TT
+  against 60 ps.
+
 The own checks on route 2 all passed: scan shift through 16 chains, the
 broken-chain case, the four-state run, Vt mix and the floor-plan check.
+
+The run read signoff/dtf.toml as committed, with the paths of route 2's
+build folder in place of build/flow/dtf. Route 2's whole sign-off run took
+just under two hours on 6 jobs, most of it
+in the constraint audits at SS. It passed lock, size, structure, design,
+grid, equiv, placement, crossings, coverage, bench, lvs, power (197 mW, an
+estimate on the register files' typical views and stated macro power),
+parasitics, corners, macros, rtl, gatesim, routing, mutants, exceptions,
+constrained, sdc and goals. It ended SIGNOFF FAIL on ir, drc, slack, clocks,
+electrical and record. The rows for drc, clocks and record joined
+signoff/pending after the run, and record fails because the run was made
+without ``--record``. No run has yet been made with the full list in place.
+
+Lines of route 2's sign-off report::
+
+    FAIL  electrical   10 of 19 items passed, 1459 s
+            fail slew/func/SS: 115 pins over; worst hold23278/Y 0.4266 ns (at most 0.32), hold23306/Y 0.3906 ns (at most 0.32)
+    FAIL  slack        47 of 54 items passed, 1465 s
+            fail setup/func/SS: -0.046132 ns (at least 0), u_arb.g_bank[6].u_head_queue.head_valid$_SDFF_PN0_/QN to u_bank7.u_sq_hi.u_ram/ren_in; 101 of 3
+            fail hold/func/FF: -0.004088 ns (at least 0), u_port7.u_watch.watch_data[8]$_DFF_P_/QN to u_port7.u_queue.g_slot[0].value[37]$_DFF_P_/D; 15 of
+            fail hold/shift/SS: -0.069203 ns (at least 0), u_port1.u_queue.g_slot[0].value[30]$_DFF_P_/QN to u_ring.u_registers.ranges[190]$_SDFFE_PP0P_/S
+    FAIL  ir           0 of 2 items passed, 1848 s
+            fail drop/VDD: 18.787 % (at most 3), 132 mV at macro_clock_buffer_1 (60.912, 30.51)
+    FAIL  drc          3 of 4 items passed, 3215 s
+            fail rule/M6.W.2: 326 of 'Max. vertical width of M6 : 640nm' at (82.38, 79.38) in dtf, (87.78, 79.38) in dtf, (82.57, 81.38) in dtf and 323 mo
+    FAIL  clocks       18 of 21 items passed, 7100 s
+            fail slew/func/TT: 60.069 ps (at most 60), u_bank6.entry_q[8]$_DFF_P_/CLK; 1 of 16662 pins over
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL dtf (not signed off): 23 passed; failed: ir, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
