@@ -183,11 +183,14 @@ check-tests: $(B)/3_global.odb
 # SIGN-OFF
 # The build to GDS, the project's own checks on the final layout and the sign-off command. Every part runs, and the
 # target fails at the end if any part failed. An own check that fails must stand in signoff/pending under its name.
+# The audits of the three modes run side by side only with more jobs than the flow's threads.
 SIGNOFF_OUT ?= build/signoff/dtf
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 signoff: final
 	status=0; \
 	$(MAKE) -f $(ROOT)/flow/Makefile own-checks || status=1; \
-	cd $(ROOT) && signoff run signoff/dtf.toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	cd $(ROOT) && signoff run signoff/dtf.toml --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 own-checks: $(B)/6_final.odb
