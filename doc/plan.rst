@@ -679,7 +679,9 @@ The figures are from the floor plan of route 2 in runs/ at ``NUM_RANGES`` =
 - South edge (banks 2 to 7): 9 pairs need 213.7 um, of which 191.8 um is
   free east of the port band. Eight pairs stand along the edge, and bank 7's
   remaining pair stands on top of the easternmost pair in the southeast arm,
-  so its channel continues that of the pair below and opens north.
+  so its channel continues that of the pair below and opens north. The two
+  pairs stand 3.84 um apart, which leaves four rows between their halos for
+  the clock and hold buffers of the lower pair's pins.
 - The notch has no rows, a hard placement blockage and obstructions on M1 to
   M9.
 - Power: M1 and M2 rails, M5 straps that also cross the macros' M4 supply

@@ -31,6 +31,14 @@ read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$parameters {*}$::e
 setattr -unset init
 hierarchy -check -top $design
 
+# BIST OPERATION REGISTERS
+# Each bank registers the broadcast BIST operation beside its own register files. Synthesis would merge the eight
+# equal registers into one, whose wires then cross the die into every bank's write data (30 ps short at SS), so
+# they are kept.
+proc
+select -assert-count 64 {c:$driver$*.bist_q.*}
+setattr -set keep 1 {c:$driver$*.bist_q.*}
+
 # GENERIC SYNTHESIS
 # No adder map and no ABC pass inside synth, since the kit's full-adder cells and a generic pre-map give slow logic
 # at this size.
