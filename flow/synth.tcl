@@ -35,7 +35,7 @@ hierarchy -check -top $design
 # Each bank registers the broadcast BIST operation beside its own register files. Synthesis would merge the eight
 # equal registers into one, whose wires then cross the die into every bank's write data (30 ps short at SS), so
 # they are kept.
-proc
+yosys proc
 select -assert-count 64 {c:$driver$*.bist_q.*}
 setattr -set keep 1 {c:$driver$*.bist_q.*}
 
