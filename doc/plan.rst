@@ -639,10 +639,11 @@ against the planned 50,000.
 Floorplan
 ---------
 
-The outline is an L, sized by the floorplan script from the synthesized
-netlist (scan flops included) at 52% utilization over the L-shaped core. The
-die is a polygon, so rows, pins, placement and the grid all follow the L.
-The core stands 1.08 um inside the die on every edge.
+The outline is an L. It was sized from the synthesized netlist (scan flops
+included) at 52% utilization over the L-shaped core, and has been fixed
+since RTL freeze, so the floorplan script now takes it as given. The die is
+a polygon, so rows, pins, placement and the grid all follow the L. The core
+stands 1.08 um inside the die on every edge.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +661,8 @@ The core stands 1.08 um inside the die on every edge.
      - 18,830.3 um2, 51.8% of the L
 
 The figures are from the floor plan of route 2 in runs/ at ``NUM_RANGES`` =
-4. This outline is fixed at RTL freeze.
+4, which sized the outline. Later netlists change the cell area a little,
+and the floorplan check holds it within 5 points of 52%.
 
 - Store pins stand on the west edge in core order, port 0 at the north
   end, each port's 117 pins in its own span. Capture flops, match and queue

@@ -7,8 +7,9 @@ source scripts/scan_swap.tcl
 
 # OUTLINE
 # The die is an L: a bounding box of 1.3:1 whose northeast corner, a third of the width and 40% of the height, is left
-# to the trace encoder. Cells (scan flops included) and macros fill 52% of the L-shaped core, which stands 1.08 um
-# inside the die on every edge.
+# to the trace encoder. The outline was fixed at RTL freeze, where the cells (scan flops included) and macros filled
+# 52% of the L-shaped core, and it no longer follows the netlist. The core stands 1.08 um inside the die on every
+# edge, and every edge lies on the row grid.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -16,25 +17,11 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
 }
-set utilization 0.52
-set aspect 1.3
-set notch_width_share [expr {1.0 / 3}]
-set notch_height_share 0.4
 set margin 1.08
-
-# The core L, (aspect * H - 2 m) (H - 2 m) - notch, is a quadratic in the die height H.
-set square_term [expr {$aspect * (1.0 - $notch_width_share * $notch_height_share)}]
-set linear_term [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set constant_term [expr {4.0 * $margin * $margin - $cell_area / $utilization}]
-set die_height [expr {(-$linear_term + sqrt($linear_term ** 2 - 4.0 * $square_term * $constant_term)) \
-  / (2.0 * $square_term)}]
-set die_width [expr {$aspect * $die_height}]
-
-# Five rows of 0.27 um and three sites of 0.054 um keep every edge of the core, the notch's too, on the row grid.
-set die_height [expr {ceil($die_height / 1.35) * 1.35}]
-set die_width [expr {ceil($die_width / 0.162) * 0.162}]
-set notch_x [expr {$die_width * (1.0 - $notch_width_share)}]
-set notch_y [expr {$die_height * (1.0 - $notch_height_share)}]
+set die_width 236.034
+set die_height 182.250
+set notch_x 157.356
+set notch_y 109.350
 
 proc l_outline {width height notch_x notch_y inset} {
   set right [expr {$width - $inset}]
