@@ -639,10 +639,11 @@ against the planned 50,000.
 Floorplan
 ---------
 
-The outline is an L, sized by the floorplan script from the synthesized
-netlist (scan flops included) at 52% utilization over the L-shaped core. The
-die is a polygon, so rows, pins, placement and the grid all follow the L.
-The core stands 1.08 um inside the die on every edge.
+The outline is an L. It was sized from the synthesized netlist (scan flops
+included) at 52% utilization over the L-shaped core, and has been fixed
+since RTL freeze, so the floorplan script now takes it as given. The die is
+a polygon, so rows, pins, placement and the grid all follow the L. The core
+stands 1.08 um inside the die on every edge.
 
 .. list-table::
    :header-rows: 1
@@ -660,7 +661,8 @@ The core stands 1.08 um inside the die on every edge.
      - 18,830.3 um2, 51.8% of the L
 
 The figures are from the floor plan of route 2 in runs/ at ``NUM_RANGES`` =
-4. This outline is fixed at RTL freeze.
+4, which sized the outline. Later netlists change the cell area a little,
+and the floorplan check holds it within 5 points of 52%.
 
 - Store pins stand on the west edge in core order, port 0 at the north
   end, each port's 117 pins in its own span. Capture flops, match and queue
@@ -679,7 +681,9 @@ The figures are from the floor plan of route 2 in runs/ at ``NUM_RANGES`` =
 - South edge (banks 2 to 7): 9 pairs need 213.7 um, of which 191.8 um is
   free east of the port band. Eight pairs stand along the edge, and bank 7's
   remaining pair stands on top of the easternmost pair in the southeast arm,
-  so its channel continues that of the pair below and opens north.
+  so its channel continues that of the pair below and opens north. The two
+  pairs stand 3.84 um apart, which leaves four rows between their halos for
+  the clock and hold buffers of the lower pair's pins.
 - The notch has no rows, a hard placement blockage and obstructions on M1 to
   M9.
 - Power: M1 and M2 rails, M5 straps that also cross the macros' M4 supply
