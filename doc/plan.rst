@@ -682,12 +682,21 @@ The figures are from the floor plan of route 2 in runs/ at ``NUM_RANGES`` =
   so its channel continues that of the pair below and opens north.
 - The notch has no rows, a hard placement blockage and obstructions on M1 to
   M9.
-- Power: M1 and M2 rails, M5 straps that also cross the macros' M4 supply
-  pins, and an M8/M9 mesh. Signals stay on M1 to M7.
-- The M9 straps of each rail stand 10.8 um apart. The supply enters the mesh
-  at feed points on every fifth strap of a rail, 54 um apart across the
-  straps and 50 um along them (y = 15, 65, 115 and 165 um, the upper two
-  only west of the notch).
+- Signals stay on M1 to M7. M8 and M9 carry only the supply, and the power
+  grid below takes part of M5 to M7.
+
+Power grid
+----------
+
+The grid is sized for BIST mode, in which every register file runs at its
+stated power (2.5 mW for a 128x64, 1.5 mW for a 64x64) and the block draws an
+estimated 197 mW at 0.7 V. Each rail then carries 281 mA, about 7.7 uA per
+um2 of the L-shaped core, and may drop 3%, or 21 mV.
+
+The supply enters the M9 straps at feed points no denser than one per 50 um
+per rail. They lie on every tenth M9 strap of a rail, 54 um apart across the
+straps and 50 um along them (y = 15, 65, 115 and 165 um, the upper two only
+west of the notch), so each one serves about 54 x 50 um, or 21 mA.
 
 .. list-table::
    :header-rows: 1
@@ -698,6 +707,116 @@ The figures are from the floor plan of route 2 in runs/ at ``NUM_RANGES`` =
      - 27.38, 81.38, 135.38 at four heights, 189.38 at two
    * - VSS
      - 3.78, 57.78, 111.78 at four heights, 165.78 and 219.78 at two
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - strap width
+     - pitch per rail
+     - share of signal track length
+   * - M1, M2
+     - horizontal
+     - 18 nm rails on the row edges
+     - 0.54 um
+     - none beyond the cells' own rails
+   * - M5
+     - vertical
+     - 0.12 um
+     - 2.7 um, 1.35 um over register files
+     - 17%
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - 15%
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10.8 um
+     - 12%
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 4.5 um
+     - power only
+   * - M9
+     - vertical
+     - 2.0 um
+     - 5.4 um
+     - power only
+
+The kit gives 1.27 and 0.83 ohms per square on M1 and M2, 0.46 on M5, 0.38
+on M6 and 0.40 on M7 to M9, and 17.2 ohms per cut on V1 to V3, 11.8 on V4
+and V5, 8.2 on V6 and V7 and 6.3 on V8. We size the grid from the top down.
+
+- Mesh. Around a feed of current I, a sheet of R ohms per square drops about
+  I R / 2 pi ln(r / r0) out to a radius r. A rail's part of a strap layer
+  has 0.40 x pitch / width ohms per square. Straps of 1.6 um every 10.8 um
+  give 2.7 ohms per square, and a feed's 21 mA would lose about 30 mV on the
+  way to the middle of its cell (r = 29 um, r0 = 1 um). M8 and M9 therefore
+  take the widest strap that the deck allows, 2.0 um. M9 stays at 5.4 um per
+  rail, where both rails' feed columns (VSS at 3.78 + 54k um, VDD 23.6 um
+  further east) fall well inside straps of their own net. M8, which carries
+  no feed, closes to 4.5 um. The mesh then has 0.90 ohms per square east to west
+  (M8) and 1.08 north to south (M9), about 11 mV from a feed to the middle
+  of its cell.
+- M7 and M6. They carry the current between M8 and M5, so that every via
+  stack lands on straps and none needs a landing pad (a pad of 1.6 um breaks
+  the 640 nm maximum width of M6). Every M7 strap crosses every M8 strap of
+  its net, and each crossing takes about 0.4 mA through 182 cuts, well under
+  1 mV. Every M6 strap joins every M7 and every M5 strap that it crosses.
+  Both layers also spread current, most needed in the southeast arm, which
+  lies up to 46 um east of the last VDD feed column.
+- M5 and the rails. The cell rails on M1 and M2 are 18 nm wide, 28 ohms per
+  um together. A cell that draws 0.5 mA (a clock gate or a large clock
+  buffer) half way between M5 straps 5.4 um apart drops 0.25 mA x 28 ohms
+  per um x 2.7 um = 19 mV on its rail alone, so each rail's M5 straps stand
+  2.7 um apart, which halves that. An M5 strap carries about 21 uA per um,
+  and its length between two M6 straps drops 0.3 mV.
+- Register files. The macro grid gives them M5 straps of their own, every
+  1.35 um per rail, which take vias from every M4 supply bar and join the M6
+  straps above. Signals need little M5 over a register file, whose pins all
+  face a channel. The macro grid has no halo. Rows start 1.35 um above a register file, and a halo of 2 um
+  strips the M2-to-M5 vias from the first rows there, which are then fed
+  only from rail ends up to 47 um away.
+- Cut pitches. The deck wants 45 nm between V6 cuts and between V7 cuts, and
+  pdngen's default V8 arrays fail sign-off's trace of the GDS wires. V5 to V7
+  arrays use a cut pitch of 78 nm and V8 arrays 114 nm.
+
+Sign-off judges the drop only on a routed layout, so at placement we check
+the grid with the flow's own analysis (analyze_power_grid), using the kit's
+resistances, the feed points above, the register files at their stated power
+and the cells' power at a default activity, scaled to the block's 197 mW.
+All of its figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, placed design
+     - VDD
+     - VSS
+   * - worst drop
+     - 32.3 mV (4.6%)
+     - 20.9 mV (3.0%)
+   * - mean drop
+     - 10.3 mV
+     - 8.5 mV
+   * - instances over 3%
+     - 112 of 81,891
+     - none
+
+VSS meets the limit without margin, and its worst instances are clock gates,
+whose rails carry the whole gated clock net until the tree is built. VDD
+misses it in the southeast arm. There 109 of the 112 instances over 3% lie,
+with the register files of banks 6 and 7 the worst (26 to 32 mV), because
+the last VDD feed column (189.38 um) stands 46 um from the east edge, against
+27 um for the first one at the west edge. M6 and M7 straps twice as dense
+take 2 to 4 mV off there, for twice their tracks. With the VDD columns moved
+10.8 um east (38.18 + 54k um), at the same density, the same analysis gives
+26 mV (3.7%). The grid alone therefore does not bring VDD within 3% with
+these feed points.
 
 Timing at 941 ps
 ----------------
