@@ -815,7 +815,7 @@ the last VDD feed column (189.38 um) stands 46 um from the east edge, against
 27 um for the first one at the west edge. M6 and M7 straps twice as dense
 take 2 to 4 mV off there, for twice their tracks. With the VDD columns moved
 10.8 um east (38.18 + 54k um), at the same density, the same analysis gives
-26 mV (3.7%). The grid alone therefore does not bring VDD within 3% with
+25 mV (3.5%). The grid alone therefore does not bring VDD within 3% with
 these feed points.
 
 Timing at 941 ps
