@@ -787,9 +787,10 @@ and V5, 8.2 on V6 and V7 and 6.3 on V8. We size the grid from the top down.
 
 Sign-off judges the drop only on a routed layout, so at placement we check
 the grid with the flow's own analysis (analyze_power_grid), using the kit's
-resistances, the feed points above, the register files at their stated power
-and the cells' power at a default activity, scaled to the block's 197 mW.
-All of its figures are estimates.
+resistances, the feed points above, the register files at their stated power,
+the cells' power at a default activity, scaled to the block's 197 mW, and
+each feed point a square as wide as its M9 strap. All of its figures are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -798,24 +799,24 @@ All of its figures are estimates.
      - VDD
      - VSS
    * - worst drop
-     - 32.3 mV (4.6%)
-     - 20.9 mV (3.0%)
+     - 37.2 mV (5.3%)
+     - 24.1 mV (3.4%)
    * - mean drop
-     - 10.3 mV
-     - 8.5 mV
+     - 13.4 mV
+     - 11.8 mV
    * - instances over 3%
-     - 112 of 81,891
-     - none
+     - 4,544 of 81,891
+     - 25
 
-VSS meets the limit without margin, and its worst instances are clock gates,
-whose rails carry the whole gated clock net until the tree is built. VDD
-misses it in the southeast arm. There 109 of the 112 instances over 3% lie,
-with the register files of banks 6 and 7 the worst (26 to 32 mV), because
-the last VDD feed column (189.38 um) stands 46 um from the east edge, against
-27 um for the first one at the west edge. M6 and M7 straps twice as dense
-take 2 to 4 mV off there, for twice their tracks. With the VDD columns moved
-10.8 um east (38.18 + 54k um), at the same density, the same analysis gives
-25 mV (3.5%). The grid alone therefore does not bring VDD within 3% with
+VSS misses the limit by at most 3 mV, at clock gates and their neighbours on
+the same rails (each clock gate drives its whole gated clock net until the
+tree is built) and at one register file. VDD misses it in the southeast arm,
+where 4,485 of the 4,544 instances over 3% lie. The register files of banks 6
+and 7 there are the worst (32 to 37 mV), because the last VDD feed column
+(189.38 um) stands 46 um from the east edge, against 27 um for the first one
+at the west edge. M6 and M7 straps twice as dense take 2 to 4 mV off there,
+for twice their tracks. With the VDD columns moved 10.8 um east
+(38.18 + 54k um), at the same density, the same analysis gives 29 mV (4.2%). The grid alone therefore does not bring VDD within 3% with
 these feed points.
 
 Timing at 941 ps
