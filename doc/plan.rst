@@ -696,7 +696,9 @@ um2 of the L-shaped core, and may drop 3%, or 21 mV.
 The supply enters the M9 straps at feed points no denser than one per 50 um
 per rail. They lie on every tenth M9 strap of a rail, 54 um apart across the
 straps and 50 um along them (y = 15, 65, 115 and 165 um, the upper two only
-west of the notch), so each one serves about 54 x 50 um, or 21 mA.
+west of the notch), so each one serves about 54 x 50 um, or 18 to 21 mA.
+Each rail has five columns, and its outer columns stand 11 to 19 um from the
+die's west and east edges.
 
 .. list-table::
    :header-rows: 1
@@ -704,7 +706,7 @@ west of the notch), so each one serves about 54 x 50 um, or 21 mA.
    * - rail
      - feed points on M9, x in um
    * - VDD
-     - 27.38, 81.38, 135.38 at four heights, 189.38 at two
+     - 11.18, 65.18, 119.18 at four heights, 173.18 and 227.18 at two
    * - VSS
      - 3.78, 57.78, 111.78 at four heights, 165.78 and 219.78 at two
 
@@ -757,8 +759,8 @@ and V5, 8.2 on V6 and V7 and 6.3 on V8. We size the grid from the top down.
   give 2.7 ohms per square, and a feed's 21 mA would lose about 30 mV on the
   way to the middle of its cell (r = 29 um, r0 = 1 um). M8 and M9 therefore
   take the widest strap that the deck allows, 2.0 um. M9 stays at 5.4 um per
-  rail, where both rails' feed columns (VSS at 3.78 + 54k um, VDD 23.6 um
-  further east) fall well inside straps of their own net. M8, which carries
+  rail, where both rails' feed columns (VSS at 3.78 + 54k um, VDD at
+  11.18 + 54k um) fall well inside straps of their own net. M8, which carries
   no feed, closes to 4.5 um. The mesh then has 0.90 ohms per square east to west
   (M8) and 1.08 north to south (M9), about 11 mV from a feed to the middle
   of its cell.
@@ -767,8 +769,7 @@ and V5, 8.2 on V6 and V7 and 6.3 on V8. We size the grid from the top down.
   the 640 nm maximum width of M6). Every M7 strap crosses every M8 strap of
   its net, and each crossing takes about 0.4 mA through 182 cuts, well under
   1 mV. Every M6 strap joins every M7 and every M5 strap that it crosses.
-  Both layers also spread current, most needed in the southeast arm, which
-  lies up to 46 um east of the last VDD feed column.
+  Both layers also spread current between the feed columns.
 - M5 and the rails. The cell rails on M1 and M2 are 18 nm wide, 28 ohms per
   um together. A cell that draws 0.5 mA (a clock gate or a large clock
   buffer) half way between M5 straps 5.4 um apart drops 0.25 mA x 28 ohms
@@ -778,9 +779,9 @@ and V5, 8.2 on V6 and V7 and 6.3 on V8. We size the grid from the top down.
 - Register files. The macro grid gives them M5 straps of their own, every
   1.35 um per rail, which take vias from every M4 supply bar and join the M6
   straps above. Signals need little M5 over a register file, whose pins all
-  face a channel. The macro grid has no halo. Rows start 1.35 um above a register file, and a halo of 2 um
-  strips the M2-to-M5 vias from the first rows there, which are then fed
-  only from rail ends up to 47 um away.
+  face a channel. The macro grid has no halo. Rows start 1.35 um above a
+  register file, and a halo of 2 um strips the M2-to-M5 vias from the first
+  rows there, which are then fed only from rail ends up to 47 um away.
 - Cut pitches. The deck wants 45 nm between V6 cuts and between V7 cuts, and
   pdngen's default V8 arrays fail sign-off's trace of the GDS wires. V5 to V7
   arrays use a cut pitch of 78 nm and V8 arrays 114 nm.
@@ -796,28 +797,30 @@ estimates.
    :header-rows: 1
 
    * - figure, placed design
-     - VDD
+     - VDD, four columns
+     - VDD, five columns
      - VSS
    * - worst drop
      - 37.2 mV (5.3%)
+     - 24.0 mV (3.4%)
      - 24.1 mV (3.4%)
    * - mean drop
      - 13.4 mV
+     - 11.9 mV
      - 11.8 mV
    * - instances over 3%
      - 4,544 of 81,891
+     - 39
      - 25
 
-VSS misses the limit by at most 3 mV, at clock gates and their neighbours on
-the same rails (each clock gate drives its whole gated clock net until the
-tree is built) and at one register file. VDD misses it in the southeast arm,
-where 4,485 of the 4,544 instances over 3% lie. The register files of banks 6
-and 7 there are the worst (32 to 37 mV), because the last VDD feed column
-(189.38 um) stands 46 um from the east edge, against 27 um for the first one
-at the west edge. M6 and M7 straps twice as dense take 2 to 4 mV off there,
-for twice their tracks. With the VDD columns moved 10.8 um east
-(38.18 + 54k um), at the same density, the same analysis gives 29 mV (4.2%). The grid alone therefore does not bring VDD within 3% with
-these feed points.
+With four VDD columns (27.38 + 54k um), the last one stood 46 um from the
+east edge, and 4,485 of the 4,544 instances over 3% lay in the southeast arm,
+the register files of banks 6 and 7 the worst (32 to 37 mV). M6 and M7
+straps twice as dense took only 2 to 4 mV off there, for twice their tracks.
+A fifth column at the same density brings the arm within 3%. What still
+misses, by up to 3 mV on either rail, are clock gates and their neighbours
+(each clock gate drives its whole gated clock net until the tree is built)
+and one register file. The drop on the routed layout is judged by sign-off.
 
 Timing at 941 ps
 ----------------

@@ -144,20 +144,22 @@ reason = "the snapshot is held in the core from before its acknowledge rises unt
 [power]
 workload = "test=mbist"
 sources.VDD = [
-  ["M9", 27.38, 15.0],
-  ["M9", 27.38, 65.0],
-  ["M9", 27.38, 115.0],
-  ["M9", 27.38, 165.0],
-  ["M9", 81.38, 15.0],
-  ["M9", 81.38, 65.0],
-  ["M9", 81.38, 115.0],
-  ["M9", 81.38, 165.0],
-  ["M9", 135.38, 15.0],
-  ["M9", 135.38, 65.0],
-  ["M9", 135.38, 115.0],
-  ["M9", 135.38, 165.0],
-  ["M9", 189.38, 15.0],
-  ["M9", 189.38, 65.0],
+  ["M9", 11.18, 15.0],
+  ["M9", 11.18, 65.0],
+  ["M9", 11.18, 115.0],
+  ["M9", 11.18, 165.0],
+  ["M9", 65.18, 15.0],
+  ["M9", 65.18, 65.0],
+  ["M9", 65.18, 115.0],
+  ["M9", 65.18, 165.0],
+  ["M9", 119.18, 15.0],
+  ["M9", 119.18, 65.0],
+  ["M9", 119.18, 115.0],
+  ["M9", 119.18, 165.0],
+  ["M9", 173.18, 15.0],
+  ["M9", 173.18, 65.0],
+  ["M9", 227.18, 15.0],
+  ["M9", 227.18, 65.0],
 ]
 sources.VSS = [
   ["M9", 3.78, 15.0],
