@@ -3,6 +3,12 @@ source flow/setup.tcl
 read_db $build/4_2_repair.odb
 set ::clock_tree_built 1
 read_sdc constraints/dtf_shift.sdc
+
+# SCAN ENABLE
+# OpenSTA passes no rising clock edge through an ICG whose SE is held at 1, which would leave every gated register
+# untimed here. The scan enable is held at the scan flops alone, and the clock gates' SE pins stay free.
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 load_parasitics_estimate $platform
 set_dont_use $dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
