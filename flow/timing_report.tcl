@@ -9,6 +9,13 @@ if {[string index $stage 0] >= 4} {
   set ::clock_tree_built 1
 }
 read_sdc constraints/dtf_$mode.sdc
+
+# OpenSTA passes no rising clock edge through an ICG whose SE is held at 1, so in scan shift the scan enable is held
+# at the scan flops alone, and the registers behind clock gates stay timed.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+}
 load_parasitics_estimate $platform
 if {[file exists $build/$stage.spef]} {
   read_spef $build/$stage.spef
