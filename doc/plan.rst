@@ -581,6 +581,11 @@ DFT
   and join it after, each pair through its own BUFx12f driven two buffers
   above the nearest ungated flop, so that table and queue reads launch with
   the flops around them.
+- Shift hold is repaired after the tree with scan enable held at the scan
+  flops' SE pins alone. OpenSTA passes no rising edge through an ICG whose
+  SE is held at 1, so with ``scan_en`` held at its port every register
+  behind a clock gate would be left untimed in shift. The flow's shift
+  reports hold it the same way.
 - A scan shift simulation (scripts/scan_shift_sim.tcl, Verilator on the
   final netlist) shifts a pattern through all 16 chains and fails on any
   chain that does not shift.

@@ -4,8 +4,9 @@ Runs
 Each row is one run of the flow or of synthesis. Slack is setup slack at SS
 in func and bist, so every figure here rests on the SRAMs' typical-only views
 and is an estimate. Up to the CI check it is taken with ideal clocks and
-estimated wires. For the route runs it is sign-off's, with extracted
-parasitics, and hold is the worst of all modes and corners.
+estimated wires. For routes 1 to 3 it is sign-off's, with extracted
+parasitics, and hold is the worst of all modes and corners. Route 4 stopped
+at global route, and its figures are the flow's, on the global routes.
 
 .. list-table::
    :header-rows: 1
@@ -82,6 +83,25 @@ parasitics, and hold is the worst of all modes and corners.
      - 0
      - 0 router, 326 M6.W.2
      - 
+   * - route 3, release run
+     - as route 2, ``make signoff`` from a clean checkout
+     - GDS, whole sign-off
+     - -49.3
+     - -965
+     - -70.3 (shift, SS)
+     - 0
+     - 0 router, 326 M6.W.2
+     - 
+   * - route 4
+     - per-bank BIST registers, stacked pair apart, new grid, shift hold
+       with the gated registers timed
+     - global route (flow's estimate)
+     - +0.4
+     - 0
+     - +4.0 (func)
+     - 0
+     - not run
+     - 
 
 Records
 -------
@@ -89,6 +109,11 @@ Records
 - sizing.rst: the first cell count and the choice of ``NUM_RANGES``.
 - placement.rst: placed timing, the RTL changes it called for, and the
   placement picture (placement.png).
-- route.rst: the two routed runs, their whole sign-off runs and what each
-  changed, with the final layout picture of route 2 (route.png, written by
-  flow/picture.tcl and reduced by ``make pictures``).
+- route.rst: the first two routed runs, their whole sign-off runs and what
+  each changed.
+- release.rst: route 3, the first ``make signoff`` from a clean checkout,
+  with its final layout picture (route.png, written by flow/picture.tcl and
+  reduced by ``make pictures``), and route 4, which takes the flow's later
+  changes as far as global route.
+- signoff.csv: the main figures of route 3's sign-off run, written by
+  ``signoff run --record``.
