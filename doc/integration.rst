@@ -9,9 +9,10 @@ This note gives what the chip needs to place, connect, supply and time it.
 
 Every figure here comes from route 6 (runs/route6.rst), from its sign-off
 run or from ``make views`` run on its final database and that sign-off
-output. Route 7 (runs/route7.rst) changed only the ECO stage and what
-follows it, and where its figures differ this note says so. The block is not signed off: route 6 ended SIGNOFF FAIL, and its
-open items stand in signoff/pending and in the README. Figures marked (est.)
+output. Routes 7 and 8 (runs/route7.rst, runs/route8.rst) changed only the
+ECO stage and what follows it, and where their figures differ this note
+says so. The block is not signed off. Route 8 ended SIGNOFF OPEN,
+and its open items stand in signoff/pending and in the README. Figures marked (est.)
 rest on the register files' typical-only timing views or on their stated
 power.
 
@@ -71,8 +72,8 @@ bad case from tests/cases.
 
 In route 6 every read-back check passed but the parasitics one, which found
 its two open nets (``_025631_`` and ``_025594_``) only partly annotated, so
-``make views`` failed on them. In route 7, whose ECO route mended them,
-every read-back check passed. The ASAP7 extraction has
+``make views`` failed on them. In routes 7 and 8, whose ECO route mended
+them, every read-back check passed. The ASAP7 extraction has
 one rule set, so the three SPEF files are the same extraction. Sign-off writes the constraints it has read in ns, which a timer
 with the kit's ps libraries would take as ps, so each SDC view is read in ns
 and written again in the kit's units.
@@ -294,7 +295,9 @@ estimates.
 
 The feeds along y = 15 um carry the most, since 18 of the 24 register
 files stand along the south edge. With these feeds route 6 dropped 1.50% on
-VDD and 1.56% on VSS (est.), within the specification's 3%.
+VDD and 1.56% on VSS (est.), within the specification's 3%. Route 8 dropped
+the same, and its feed currents differ from route 6's by 0.1 mA at one VSS
+feed (34.1 mA at x = 220.43 um, y = 15 um).
 
 Clocks
 ------
@@ -344,14 +347,15 @@ input and the 5% late derate. The port budgets count from that mean arrival.
      - 103.9 ps
 
 Model figures are the rising edge from route 6's ``dtf_func_SS.lib`` and
-``dtf_func_FF.lib``. The earliest and latest ``clk`` sinks are flops
+``dtf_func_FF.lib``. Route 8's models give the same insertion within 0.2 ps
+at both corners. The earliest and latest ``clk`` sinks are flops
 (``u_bank2.delta_q[152]`` and ``u_bank4.entry_q[21]`` in the SS model's
 session), no longer a register file clock pin as in route 3. The mean
 arrivals are sign-off's ``clock_arrival`` figures of route 3 in function
 mode. Route 6's clocks check gives the mean ``clk`` arrival of its port
-registers as 380.7 ps at SS and 286.7 ps at TT. Route 7's gives the same
-means, and its port registers stand within 34.3 ps of them at SS, 22.8 ps
-at TT and 17.0 ps at FF, the latest ``u_bank4.message[21]``, since its ECO
+registers as 380.7 ps at SS and 286.7 ps at TT. Routes 7 and 8 give the same
+means, and their port registers stand within 34.3 ps of them at SS, 22.8 ps
+at TT and 17.0 ps at FF, the latest ``u_bank4.message[21]``, since their ECO
 delays the clocks of the early ones.
 
 The chip should time the block on propagated clocks. With ideal clocks

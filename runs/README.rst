@@ -9,8 +9,9 @@ parasitics, and hold is the worst of all modes and corners. The lockup run
 stopped at global route, and its figures are the flow's, on the global
 routes. Route 4's figures are the flow's on its own extraction of the routed
 database, function mode with ``scan_en`` free, before the ECO stage and
-after the ECO's repair with the new nets estimated. Routes 5 to 7 are
-sign-off's.
+after the ECO's repair with the new nets estimated. Routes 5 to 8 are
+sign-off's. Route 9's are the flow's, on the global routes and from the
+detailed router's report.
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +157,26 @@ sign-off's.
      - 0
      - router 6 (2 shorts); sign-off no rule marker, 1 short of 3 nets, 0 opens
      - 
+   * - route 8
+     - as route 7 with the port clock delay buffers freed after the ECO's
+       repair and the threshold swap stage
+     - GDS, whole sign-off
+     - +11.3
+     - 0
+     - met
+     - 0
+     - router 6 (2 shorts); sign-off no rule marker, 1 short of 3 nets, 0 opens
+     - 
+   * - route 9
+     - as route 8 with M6 derated over the table files' read pins in global
+       route, from route 7's clock tree database
+     - detailed route
+     - +0.5 (global route)
+     - 0
+     - +2.1 (global route)
+     - 0
+     - router 0
+     - 
 
 Records
 -------
@@ -188,5 +209,9 @@ Records
   with the changed clock tree and timing repair.
 - power_grid.rst: the grid's static drop at sign-off's BIST power on route
   4's placed design, where it built up, and the grid that followed.
-- signoff.csv: the main figures of route 7's sign-off run, written by
+- route8.rst: route 8, with the swap stage and the freed delay buffers,
+  through its whole sign-off run, the cause of the M6 shorts over bank 2's
+  table file, and route 9, which takes the global route's cure for them to
+  detailed route.
+- signoff.csv: the main figures of route 8's sign-off run, written by
   ``signoff run --record``.

@@ -95,7 +95,7 @@ where route 6's ECO had read -2.3 ps on the same database::
     eco: net10070 kept by the electrical repair, 42 loads now driven from a buffer at 43.84414285714285 54.90342857142856 um
     eco: 9 nets over a limit on the extracted wires, 1 left by the repair and split
 
-The ECO found the 1,078 port registers that sign-off counts. Eleven of them
+The ECO found the 1,078 port registers that sign-off counts. Nine of them
 stood more than 25 ps before the mean, four bank 2 forward word flops by
 65 to 68 ps, and got 17 delay buffers in all. The latest stood 34.4 ps
 after the mean (``u_bank4.message[21]``), inside the limit, and was left.

@@ -10,8 +10,8 @@ dtf,exceptions,11
 dtf,hold_slack_ns,0.001831
 dtf,max_delays_ns,15.941
 dtf,period_ns,0.941
-dtf,power_mw,197.98
-dtf,setup_slack_ns,-0.007451
+dtf,power_mw,197.981
+dtf,setup_slack_ns,0.011282
 dtf,synth_cells,88178
 dtf,timed_endpoints,107121
 dtf,wire_length_um,890827
