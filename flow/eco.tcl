@@ -173,9 +173,38 @@ dict for {name entry} $slow_nets {
 puts "eco: [dict size $slow_nets] nets over a limit on the extracted wires, $split_count left by the repair and split"
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_last_gasp
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-if {[catch {repair_timing -hold -hold_margin 8 -max_buffer_percent 5} message]} {
+set hold_margin 8
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5} message]} {
   puts "eco: hold repair stopped early: $message"
 }
+
+# HOLD LEFT BY THE REPAIR
+# repair_timing -hold can leave an endpoint unbuffered (RSZ-0064). Route 9's left the scan input of chain 11's first
+# flop at -12.9 ps, which shift mode times. Each endpoint still short of hold gets delay cells in front of its pin,
+# one at a time, up to the margin. A delay cell takes about 50 ps of setup at SS, so it needs 60 ps of setup slack.
+set hold_short {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  lappend hold_short [get_full_name [get_property $path endpoint]]
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach name $hold_short {
+  if {[llength [get_ports -quiet $name]] > 0} {
+    puts "eco: hold at port $name left"
+    continue
+  }
+  set pin [get_pins $name]
+  set first [get_property $pin slack_min]
+  set box [[sta::sta_to_db_inst [sta::find_instance [get_full_name [get_cells -of_objects $pin]]]] getBBox]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set cells 0
+  while {[get_property $pin slack_min] < $hold_margin && [get_property $pin slack_max] > 60 && $cells < 3} {
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -location $location \
+      -buffer_name eco_hold_delay_ -net_name eco_hold_net_
+    incr cells
+  }
+  puts [format "eco: hold at %s %.1f ps, %.1f ps after %d delay cells" $name $first [get_property $pin slack_min] $cells]
+}
+puts "eco: [llength $hold_short] endpoints short of hold after the repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
