@@ -195,7 +195,10 @@ from ``scan_in[11]`` in route 6 (runs/route6.rst), each into the first flop
 of its chain. Route 7 (runs/route7.rst) met hold in shift at every corner,
 once the ECO counted the scan input budgets from the true mean clock
 arrival, and route 8 (runs/route8.rst) met it too, by 1.8 ps at FF on the
-ring's snapshot request into its synchronizer. Its ECO also puts small delay buffers in front of the clock pins
+ring's snapshot request into its synchronizer. Route 9 (runs/route9.rst)
+met it by 0.6 ps at SS from ``scan_in[14]`` into the first flop of chain
+14, and its ECO gave the first flop of chain 11 a delay cell in front of
+its SI pin. Its ECO also puts small delay buffers in front of the clock pins
 of early port registers, among them the first flop of chain 5, which the
 chain list does not show and the shift does not see.
 No capture mode (``test_mode`` 1, ``scan_en`` 0) is constrained, and no

@@ -9,10 +9,10 @@ This note gives what the chip needs to place, connect, supply and time it.
 
 Every figure here comes from route 6 (runs/route6.rst), from its sign-off
 run or from ``make views`` run on its final database and that sign-off
-output. Routes 7 and 8 (runs/route7.rst, runs/route8.rst) changed only the
-ECO stage and what follows it, and where their figures differ this note
-says so. The block is not signed off. Route 8 ended SIGNOFF OPEN,
-and its open items stand in signoff/pending and in the README. Figures marked (est.)
+output. Routes 7 to 9 (runs/route7.rst, runs/route8.rst, runs/route9.rst)
+changed the global route, the ECO stage and what follows them, and where
+their figures differ this note says so. Route 9 is signed off: its sign-off
+run and its release run ended SIGNOFF PASS. Figures marked (est.)
 rest on the register files' typical-only timing views or on their stated
 power.
 
@@ -295,9 +295,10 @@ estimates.
 
 The feeds along y = 15 um carry the most, since 18 of the 24 register
 files stand along the south edge. With these feeds route 6 dropped 1.50% on
-VDD and 1.56% on VSS (est.), within the specification's 3%. Route 8 dropped
-the same, and its feed currents differ from route 6's by 0.1 mA at one VSS
-feed (34.1 mA at x = 220.43 um, y = 15 um).
+VDD and 1.56% on VSS (est.), within the specification's 3%. Routes 8 and 9
+dropped the same. Their feed currents are equal to the tenth of a mA, and
+differ from route 6's by 0.1 mA at one VSS feed (34.1 mA at x = 220.43 um,
+y = 15 um).
 
 Clocks
 ------
@@ -353,10 +354,11 @@ at both corners. The earliest and latest ``clk`` sinks are flops
 session), no longer a register file clock pin as in route 3. The mean
 arrivals are sign-off's ``clock_arrival`` figures of route 3 in function
 mode. Route 6's clocks check gives the mean ``clk`` arrival of its port
-registers as 380.7 ps at SS and 286.7 ps at TT. Routes 7 and 8 give the same
-means, and their port registers stand within 34.3 ps of them at SS, 22.8 ps
-at TT and 17.0 ps at FF, the latest ``u_bank4.message[21]``, since their ECO
-delays the clocks of the early ones.
+registers as 380.7 ps at SS and 286.7 ps at TT. Routes 7 to 9 give the same
+means within 1.7 ps, and their port registers stand within 35.8 ps of them
+at SS, 24.0 ps at TT and 18.9 ps at FF (route 9), the latest
+``u_bank4.message[21]`` at SS, since their ECO delays the clocks of the
+early ones.
 
 The chip should time the block on propagated clocks. With ideal clocks
 OpenSTA takes the model's clock tree path off every clock-to-output arc, and

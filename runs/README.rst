@@ -9,9 +9,8 @@ parasitics, and hold is the worst of all modes and corners. The lockup run
 stopped at global route, and its figures are the flow's, on the global
 routes. Route 4's figures are the flow's on its own extraction of the routed
 database, function mode with ``scan_en`` free, before the ECO stage and
-after the ECO's repair with the new nets estimated. Routes 5 to 8 are
-sign-off's. Route 9's are the flow's, on the global routes and from the
-detailed router's report.
+after the ECO's repair with the new nets estimated. Routes 5 to 9 are
+sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -169,13 +168,14 @@ detailed router's report.
      - 
    * - route 9
      - as route 8 with M6 derated over the table files' read pins in global
-       route, from route 7's clock tree database
-     - detailed route
-     - +0.5 (global route)
+       route and delay cells at the hold endpoints that the ECO's repair
+       leaves
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +10.8
      - 0
-     - +2.1 (global route)
+     - met
      - 0
-     - router 0
+     - router 0; sign-off no rule marker, no short or open
      - 
 
 Records
@@ -213,5 +213,7 @@ Records
   through its whole sign-off run, the cause of the M6 shorts over bank 2's
   table file, and route 9, which takes the global route's cure for them to
   detailed route.
-- signoff.csv: the main figures of route 8's sign-off run, written by
+- route9.rst: route 9, with the derated global route, through the ECO
+  stage and its whole sign-off run, and the release run.
+- signoff.csv: the main figures of route 9's sign-off run, written by
   ``signoff run --record``.

@@ -225,11 +225,8 @@ two spacing misses over bank 2's table file after 21 iterations::
      - 5,793 s on 8 threads
 
 Route 9 stopped there, since its ECO, final stage and sign-off take about
-four hours more. Its databases stay in its build folder for the next run,
-whose stages take them over by hash. Until that run, route 9 shows only that
-the detailed route clears the misses. The ECO route still has to keep them
-clear when it routes its own changes, and timing on route 9's wires is not
-yet known.
+four hours more. Its databases stayed in its build folder, and the next run
+took them over by their hashes (runs/route9.rst).
 
 Not checked
 -----------
