@@ -184,6 +184,10 @@ there, which held route 8's figures::
 It took about 6,900 s on 5 jobs. runs/signoff.csv now holds route 9's
 figures from the recording run.
 
+``make views -j6`` on the final database and the recording run's output
+took about ten minutes, and every read-back check passed (gds, abstract,
+both netlists, parasitics, the nine constraint views and the chains).
+
 Not checked
 -----------
 
@@ -192,7 +196,8 @@ Not checked
   14 by 2.8 ps (-2.19 against +0.59 ps at SS). We have not found which
   reference register sign-off chose. A larger hold margin for the chains'
   first flops in the ECO was written but not run.
-- ``make views`` on this run had not finished when this record was written.
+- The timing models of ``make views`` were read back but not compared with
+  route 8's.
 - We have not found why repair_timing left chain 11's scan input unbuffered,
   nor why route 9's routed wires needed twice route 8's hold buffers in
   the ECO.
