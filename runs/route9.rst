@@ -48,9 +48,34 @@ The ECO
     worst slack min 8.01
     eco: 1790 new or resized cells, 1790 placed anew, 3566 nets to route
 
-Route 9's routed wires start the ECO further from closure than route 8's:
--46.66 ps of setup against -31.21 ps, and twice the hold buffers (1,734
-against 871). We have not broken these down.
+Route 9's routed wires start the ECO further from setup closure than route
+8's, at -46.66 ps against -31.21 ps. The hold repair's own count reads 1,734
+buffers against route 8's 871, but the databases show the same amount of
+work. We counted the delay cells before and after the ECO, and the endpoints
+under the 8 ps margin on the extracted wires before it, in the flow's function
+mode with both corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route 8
+     - route 9
+   * - delay cells (HB1xp67 to HB4xp67) in 5_2_route.odb
+     - 7,967
+     - 8,084
+   * - delay cells in 5_3_eco.odb
+     - 9,667
+     - 9,819
+   * - endpoints under 8 ps of hold slack before the ECO
+     - 1,713
+     - 1,818
+   * - their total shortfall
+     - 3,623 ps
+     - 3,936 ps
+
+1,188 of these endpoints are the same in both routes. Route 8's repair
+reported about half the cells that it added, and we have not found why.
 
 The ECO route took four attempts. The first three stopped on pins without
 access points, on nets that the ECO had not changed, and each next attempt
@@ -198,8 +223,8 @@ Not checked
   first flops in the ECO was written but not run.
 - The timing models of ``make views`` were read back but not compared with
   route 8's.
-- We have not found why repair_timing left chain 11's scan input unbuffered,
-  nor why route 9's routed wires needed twice route 8's hold buffers in
-  the ECO.
+- We have not found why repair_timing left chain 11's scan input
+  unbuffered, nor why route 8's hold repair reported 871 buffers where its
+  ECO added 1,700 delay cells.
 - DRT-1231 stopped the ECO route three times. Two of the pins are new in
   this run, and ``u_bank4.delta_q[57]`` has stopped it in routes 6 to 9.
