@@ -182,29 +182,40 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5}
 # repair_timing -hold can leave an endpoint unbuffered (RSZ-0064). Route 9's left the scan input of chain 11's first
 # flop at -12.9 ps, which shift mode times. Each endpoint still short of hold gets delay cells in front of its pin,
 # one at a time, up to the margin. A delay cell takes about 50 ps of setup at SS, so it needs 60 ps of setup slack.
-set hold_short {}
+# The first flops of the chains are held to 25 ps, since shift mode takes the scan inputs' budget from its own mean
+# arrival, with the ring registers on clk, and every session picks its reference register anew. In route 9, chain
+# 14's input passed the ECO and missed hold by 2.2 ps at SS in shift mode, 4.0 ps below its function mode slack.
+set scan_hold_margin 25
+set hold_targets {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  lappend hold_short [get_full_name [get_property $path endpoint]]
+  dict set hold_targets [get_full_name [get_property $path endpoint]] $hold_margin
+}
+foreach pin [sta::get_fanout -from [get_ports scan_in*] -endpoints_only -flat -trace_arcs enabled] {
+  dict set hold_targets [get_full_name $pin] $scan_hold_margin
 }
 set dbu [$block getDbUnitsPerMicron]
-foreach name $hold_short {
+set hold_short 0
+dict for {name margin} $hold_targets {
   if {[llength [get_ports -quiet $name]] > 0} {
     puts "eco: hold at port $name left"
+    incr hold_short
     continue
   }
   set pin [get_pins $name]
   set first [get_property $pin slack_min]
+  if {$first >= $margin} continue
+  incr hold_short
   set box [[sta::sta_to_db_inst [sta::find_instance [get_full_name [get_cells -of_objects $pin]]]] getBBox]
   set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
   set cells 0
-  while {[get_property $pin slack_min] < $hold_margin && [get_property $pin slack_max] > 60 && $cells < 3} {
+  while {[get_property $pin slack_min] < $margin && [get_property $pin slack_max] > 60 && $cells < 3} {
     insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -location $location \
       -buffer_name eco_hold_delay_ -net_name eco_hold_net_
     incr cells
   }
   puts [format "eco: hold at %s %.1f ps, %.1f ps after %d delay cells" $name $first [get_property $pin slack_min] $cells]
 }
-puts "eco: [llength $hold_short] endpoints short of hold after the repair"
+puts "eco: $hold_short endpoints short of their hold margin after the repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
