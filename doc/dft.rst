@@ -198,9 +198,14 @@ arrival, and route 8 (runs/route8.rst) met it too, by 1.8 ps at FF on the
 ring's snapshot request into its synchronizer. Route 9 (runs/route9.rst)
 met it by 0.6 ps at SS from ``scan_in[14]`` into the first flop of chain
 14, and its ECO gave the first flop of chain 11 a delay cell in front of
-its SI pin. Its ECO also puts small delay buffers in front of the clock pins
-of early port registers, among them the first flop of chain 5, which the
-chain list does not show and the shift does not see.
+its SI pin. Route 10 (runs/route10.rst) holds the first flop of every chain
+to 25 ps of hold slack in its ECO, which put delay cells in front of the SI
+pins of chains 2, 8, 11 and 14. Its sign-off met hold in shift by 14.5 ps
+at SS, on the ring's snapshot request into its synchronizer, and by 5.0 ps
+at FF, on a BIST state snapshot into the ring. The ECO also puts small
+delay buffers in front of the clock pins of early port registers, among
+them the first flop of chain 5, which the chain list does not show and the
+shift does not see.
 No capture mode (``test_mode`` 1, ``scan_en`` 0) is constrained, and no
 pattern set has been generated.
 

@@ -9,10 +9,10 @@ This note gives what the chip needs to place, connect, supply and time it.
 
 Every figure here comes from route 6 (runs/route6.rst), from its sign-off
 run or from ``make views`` run on its final database and that sign-off
-output. Routes 7 to 9 (runs/route7.rst, runs/route8.rst, runs/route9.rst)
-changed the global route, the ECO stage and what follows them, and where
-their figures differ this note says so. Route 9 is signed off: its sign-off
-run and its release run ended SIGNOFF PASS. Figures marked (est.)
+output. Routes 7 to 10 (runs/route7.rst to runs/route10.rst) changed the
+global route, the ECO stage and what follows them, and where their figures
+differ this note says so. Route 10 is release 1.0: its sign-off run and its
+release run ended SIGNOFF PASS. Figures marked (est.)
 rest on the register files' typical-only timing views or on their stated
 power.
 
@@ -356,7 +356,7 @@ arrivals are sign-off's ``clock_arrival`` figures of route 3 in function
 mode. Route 6's clocks check gives the mean ``clk`` arrival of its port
 registers as 380.7 ps at SS and 286.7 ps at TT. Routes 7 to 9 give the same
 means within 1.7 ps, and their port registers stand within 35.8 ps of them
-at SS, 24.0 ps at TT and 18.9 ps at FF (route 9), the latest
+at SS, 24.0 ps at TT and 18.9 ps at FF (routes 9 and 10), the latest
 ``u_bank4.message[21]`` at SS, since their ECO delays the clocks of the
 early ones.
 
@@ -496,6 +496,10 @@ Timing models
   are timed on the netlist with the SPEF and the SDC views.
 - At SS ``tr_valid`` leaves 593.6 ps after ``clk`` at the model's own load,
   and 346.4 ps at FF, the latest clock-to-output of the views check.
+- The block's own hold margin is thin at FF: 7.5 ps in function mode and
+  5.0 ps in shift in route 10's sign-off. The models do not show it. A chip
+  that times the block flat, with its own clock arrivals at the pins, should
+  check hold inside the block again.
 
 Estimates
 ---------

@@ -9,7 +9,7 @@ parasitics, and hold is the worst of all modes and corners. The lockup run
 stopped at global route, and its figures are the flow's, on the global
 routes. Route 4's figures are the flow's on its own extraction of the routed
 database, function mode with ``scan_en`` free, before the ECO stage and
-after the ECO's repair with the new nets estimated. Routes 5 to 9 are
+after the ECO's repair with the new nets estimated. Routes 5 to 10 are
 sign-off's.
 
 .. list-table::
@@ -177,6 +177,16 @@ sign-off's.
      - 0
      - router 0; sign-off no rule marker, no short or open
      - 
+   * - route 10
+     - as route 9 with the chains' first flops held to 25 ps of hold slack
+       in the ECO
+     - GDS, whole sign-off, SIGNOFF PASS, release run
+     - +10.7
+     - 0
+     - met
+     - 0
+     - router 0; sign-off no rule marker, no short or open
+     - 
 
 Records
 -------
@@ -215,5 +225,7 @@ Records
   detailed route.
 - route9.rst: route 9, with the derated global route, through the ECO
   stage and its whole sign-off run, and the release run.
-- signoff.csv: the main figures of route 9's sign-off run, written by
+- route10.rst: route 10, with the scan inputs' hold margin in the ECO,
+  through ``make signoff`` and the release run of release 1.0.
+- signoff.csv: the main figures of route 10's sign-off run, written by
   ``signoff run --record``.
