@@ -11,14 +11,17 @@ and left it.
 Cause and fix
 -------------
 
-The input budget of a scan input counts from a reference register, which
-each session picks at the mean clock arrival when it reads the constraints.
-The ECO picks it on the routed wires before its own repair, the final
-reports and sign-off pick it on the final layout, and shift mode puts the
-ring registers on ``clk`` before it picks. The ECO's delay buffers at early
-port registers and the repair's hold buffers move that mean, so the scan
-inputs' hold slack moved by 10 to 14 ps between the ECO and the final
-layout. A scan input path is short and has about 200 ps of setup slack.
+The ECO judges hold on the routed wires, with the nets that it changes on
+placement estimates until they are routed, and each session takes the scan
+inputs' budget from a reference register of its own at the mean clock
+arrival. Between the ECO and route 9's final layout the scan inputs' hold
+slack moved by up to 14 ps, in the flow's function mode with both corners
+loaded: chain 14's from 12.3 to 0.9 ps and chain 11's from 35.0 to 20.7 ps.
+The mean arrival moved by only 1.7 ps at SS (381.8 ps in the ECO, 380.1 ps
+in sign-off), so we take most of that to come from the estimates. Shift mode, which
+puts the ring registers on ``clk`` before it picks, took another 4 ps off
+chain 14's. We did not separate the causes further. A scan input path is
+short and has about 200 ps of setup slack, so margin there costs little.
 
 The ECO now holds the endpoints of all 16 scan inputs to 25 ps of hold
 slack, with the same HB1xp67 delay cells and 60 ps setup guard as the
