@@ -14,7 +14,7 @@ SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP := $(ROOT)/flow/setup.tcl
 OWN_CHECKS := scan_shift scan_shift_broken_chain xcheck vt_mix floorplan clock_tree stamp_wrap
 
-.PHONY: synth floorplan global place cts route eco swap final signoff own-checks $(addprefix own-,$(OWN_CHECKS)) ci-flow \
+.PHONY: synth floorplan global place cts route eco swap hold final signoff own-checks $(addprefix own-,$(OWN_CHECKS)) ci-flow \
   checks check-tests stage-checks clean FORCE
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
@@ -24,6 +24,7 @@ cts: $(B)/4_cts.odb $(B)/4_cts.reports
 route: $(B)/5_2_route.odb
 eco: $(B)/5_3_eco.odb
 swap: $(B)/5_4_swap.odb
+hold: $(B)/5_5_hold.odb
 final: $(B)/6_final.gds $(B)/6_final.reports $(B)/6_final.png
 ci-flow: $(B)/3_global.odb checks check-tests
 
@@ -34,6 +35,21 @@ define fingerprint
 	@mkdir -p $(@D)
 	@{ cd $(ROOT) && sha256sum $(patsubst $(ROOT)/%,%,$(1)); echo "$(2)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ECO ROUTE
+# An attempt that stops on pins without access points exits with status 3, and the next starts with those pins' nets
+# unrouted.
+define eco_route
+	for attempt in 1 2 3 4 5 6; do \
+	  status=0; \
+	  $(TOOL_ENV) ECO=$(1) PREVIOUS=$(2) ECO_ATTEMPT=$$attempt $(TIME) $(OPENROAD) flow/eco_route.tcl \
+	    > $(B)/$(1)_route_$$attempt.log 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -20 $(B)/$(1)_route_$$attempt.log; exit 1; fi; \
+	  grep "eco route: stopped" $(B)/$(1)_route_$$attempt.log; \
+	done; \
+	echo "eco route: still stopped after 6 attempts"; exit 1
 endef
 
 $(B)/1_synth.hash: FORCE
@@ -67,14 +83,20 @@ $(B)/5_2_route.hash: $(B)/5_1_grt.odb FORCE
 
 $(B)/5_3_eco.hash: $(B)/5_2_route.odb FORCE
 	$(call fingerprint,$(B)/5_2_route.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/extract.tcl $(ROOT)/flow/eco.tcl \
-	  $(ROOT)/flow/eco_shift.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/eco_opens.tcl $(ROOT)/flow/net_names.tcl,)
+	  $(ROOT)/flow/eco_cells.tcl $(ROOT)/flow/eco_shift.tcl $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/eco_opens.tcl \
+	  $(ROOT)/flow/net_names.tcl,)
 
 $(B)/5_4_swap.hash: $(B)/5_3_eco.odb FORCE
 	$(call fingerprint,$(B)/5_3_eco.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/extract.tcl $(ROOT)/flow/net_names.tcl \
 	  $(ROOT)/flow/eco_swap.tcl,)
 
-$(B)/6_final.hash: $(B)/5_4_swap.odb FORCE
-	$(call fingerprint,$(B)/5_4_swap.odb $(SETUP) $(ROOT)/flow/final.tcl $(ROOT)/flow/net_names.tcl,)
+$(B)/5_5_hold.hash: $(B)/5_4_swap.odb FORCE
+	$(call fingerprint,$(B)/5_4_swap.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/extract.tcl $(ROOT)/flow/net_names.tcl \
+	  $(ROOT)/flow/eco_shift.tcl $(ROOT)/flow/eco_hold.tcl $(ROOT)/flow/eco_cells.tcl $(ROOT)/flow/eco_route.tcl \
+	  $(ROOT)/flow/eco_opens.tcl,)
+
+$(B)/6_final.hash: $(B)/5_5_hold.odb FORCE
+	$(call fingerprint,$(B)/5_5_hold.odb $(SETUP) $(ROOT)/flow/final.tcl $(ROOT)/flow/net_names.tcl,)
 
 # STAGES
 $(B)/1_synth.v: $(B)/1_synth.hash
@@ -116,21 +138,25 @@ $(B)/5_3_eco.odb: $(B)/5_3_eco.hash
 	$(TOOL_ENV) STAGE=5_2_route $(OPENROAD) flow/extract.tcl > $(B)/5_2_route_extract.log 2>&1 \
 	  || { tail -20 $(B)/5_2_route_extract.log; exit 1; }
 	rm -f $(B)/5_3_eco_access.txt $(B)/5_3_eco_route_*.log $(B)/5_3_eco_shift.txt
-	$(TOOL_ENV) $(OPENROAD) flow/eco_shift.tcl > $(B)/5_3_eco_shift.log 2>&1 || { tail -20 $(B)/5_3_eco_shift.log; exit 1; }
+	$(TOOL_ENV) ROUTED=5_2_route ECO=5_3_eco $(OPENROAD) flow/eco_shift.tcl > $(B)/5_3_eco_shift.log 2>&1 \
+	  || { tail -20 $(B)/5_3_eco_shift.log; exit 1; }
 	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/eco.tcl > $(B)/5_3_eco.log 2>&1 || { tail -20 $(B)/5_3_eco.log; exit 1; }
-	for attempt in 1 2 3 4 5 6; do \
-	  status=0; \
-	  $(TOOL_ENV) ECO_ATTEMPT=$$attempt $(TIME) $(OPENROAD) flow/eco_route.tcl > $(B)/5_3_eco_route_$$attempt.log 2>&1 || status=$$?; \
-	  if [ $$status -eq 0 ]; then exit 0; fi; \
-	  if [ $$status -ne 3 ]; then tail -20 $(B)/5_3_eco_route_$$attempt.log; exit 1; fi; \
-	  grep "eco route: stopped" $(B)/5_3_eco_route_$$attempt.log; \
-	done; \
-	echo "eco route: still stopped after 6 attempts"; exit 1
+	$(call eco_route,5_3_eco,5_2_route)
 
 $(B)/5_4_swap.odb: $(B)/5_4_swap.hash
 	$(TOOL_ENV) STAGE=5_3_eco $(OPENROAD) flow/extract.tcl > $(B)/5_3_eco_extract.log 2>&1 \
 	  || { tail -20 $(B)/5_3_eco_extract.log; exit 1; }
 	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/eco_swap.tcl > $(B)/5_4_swap.log 2>&1 || { tail -20 $(B)/5_4_swap.log; exit 1; }
+
+# The hold stage routes only when it has added cells.
+$(B)/5_5_hold.odb: $(B)/5_5_hold.hash
+	$(TOOL_ENV) STAGE=5_4_swap $(OPENROAD) flow/extract.tcl > $(B)/5_4_swap_extract.log 2>&1 \
+	  || { tail -20 $(B)/5_4_swap_extract.log; exit 1; }
+	rm -f $(B)/5_5_hold_access.txt $(B)/5_5_hold_route_*.log $(B)/5_5_hold_shift.txt $(B)/5_5_hold_placed.odb
+	$(TOOL_ENV) ROUTED=5_4_swap ECO=5_5_hold $(OPENROAD) flow/eco_shift.tcl > $(B)/5_5_hold_shift.log 2>&1 \
+	  || { tail -20 $(B)/5_5_hold_shift.log; exit 1; }
+	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/eco_hold.tcl > $(B)/5_5_hold.log 2>&1 || { tail -20 $(B)/5_5_hold.log; exit 1; }
+	if [ -f $(B)/5_5_hold_placed.odb ]; then $(call eco_route,5_5_hold,5_3_eco); fi
 
 $(B)/6_final.odb: $(B)/6_final.hash
 	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/final.tcl > $(B)/6_final.log 2>&1 || { tail -20 $(B)/6_final.log; exit 1; }

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_cells.tcl
 
 read_db $build/5_2_route.odb
 source flow/net_names.tcl
@@ -31,22 +32,7 @@ report_tns
 report_check_types -max_slew -max_capacitance -violators -format end > $build/reports/5_3_eco_electrical_before.rpt
 
 # SHIFT HOLD ENDPOINTS
-# flow/eco_shift.tcl lists the endpoints short of hold in scan shift on the extracted wires. Their earliest arrivals
-# here are the start from which the delay that they need is counted.
-proc earliest_arrival {pin} {
-  return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
-}
-set shift_file $build/5_3_eco_shift.txt
-set shift_targets {}
-set channel [open $shift_file]
-foreach line [split [string trim [read $channel]] \n] {
-  if {$line eq ""} continue
-  if {![regexp {^(\S+) (-?[0-9.]+(?:e[-+]?[0-9]+)?)$} $line -> name slack]} {
-    error "eco: unreadable line in $shift_file: $line"
-  }
-  dict set shift_targets $name [list $slack [earliest_arrival [get_pins $name]]]
-}
-close $channel
+set shift_targets [read_shift_targets $build/5_3_eco_shift.txt]
 puts "eco: [dict size $shift_targets] endpoints short of shift hold"
 
 # SLEW ON THE ROUTED WIRES
@@ -76,10 +62,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+set before [cell_states $block]
 
 # PORT REGISTER CLOCKS
 # Sign-off holds every register on a port path to within 47 ps of the mean clock arrival at each corner. The first
@@ -198,66 +181,11 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5}
 }
 
 # HOLD LEFT BY THE REPAIR
-# repair_timing -hold can leave an endpoint unbuffered (RSZ-0064). Route 9's left the scan input of chain 11's first
-# flop at -12.9 ps, which shift mode times. Each endpoint still short of hold gets delay cells in front of its pin,
-# one at a time, up to the margin. A delay cell takes about 50 ps of setup at SS, so it needs 60 ps of setup slack.
-# The first flops of the chains are held to 25 ps, since shift mode takes the scan inputs' budget from its own mean
-# arrival, with the ring registers on clk, and every session picks its reference register anew. In route 9, chain
-# 14's input passed the ECO and missed hold by 2.2 ps at SS in shift mode, 4.0 ps below its function mode slack.
 set scan_hold_margin 25
-set hold_targets {}
-foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  dict set hold_targets [get_full_name [get_property $path endpoint]] $hold_margin
-}
-foreach pin [sta::get_fanout -from [get_ports scan_in*] -endpoints_only -flat -trace_arcs enabled] {
-  dict set hold_targets [get_full_name $pin] $scan_hold_margin
-}
-set dbu [$block getDbUnitsPerMicron]
-set hold_short 0
-dict for {name margin} $hold_targets {
-  if {[llength [get_ports -quiet $name]] > 0} {
-    puts "eco: hold at port $name left"
-    incr hold_short
-    continue
-  }
-  set pin [get_pins $name]
-  set first [get_property $pin slack_min]
-  if {$first >= $margin} continue
-  incr hold_short
-  set box [[sta::sta_to_db_inst [sta::find_instance [get_full_name [get_cells -of_objects $pin]]]] getBBox]
-  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-  set cells 0
-  while {[get_property $pin slack_min] < $margin && [get_property $pin slack_max] > 60 && $cells < 3} {
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -location $location \
-      -buffer_name eco_hold_delay_ -net_name eco_hold_net_
-    incr cells
-  }
-  puts [format "eco: hold at %s %.1f ps, %.1f ps after %d delay cells" $name $first [get_property $pin slack_min] $cells]
-}
-puts "eco: $hold_short endpoints short of their hold margin after the repair"
+delay_hold_endpoints 0 $hold_margin $scan_hold_margin
 
 # SHIFT HOLD
-# Each endpoint short of hold in scan shift gets delay cells in front of its pin until its earliest arrival in
-# function mode has grown by its shortfall, counting what the repair above already added. Function mode makes no
-# hold check on a crossing between the core and ring domains, so the arrival is the measure.
-set shift_cells 0
-dict for {name entry} $shift_targets {
-  lassign $entry slack start
-  set pin [get_pins $name]
-  set needed [expr {$hold_margin - $slack}]
-  set box [[sta::sta_to_db_inst [sta::find_instance [get_full_name [get_cells -of_objects $pin]]]] getBBox]
-  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-  set cells 0
-  while {[earliest_arrival $pin] - $start < $needed && [get_property $pin slack_max] > 60 && $cells < 3} {
-    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin -location $location \
-      -buffer_name eco_shift_delay_ -net_name eco_shift_net_
-    incr cells
-  }
-  puts [format "eco: shift hold at %s %.1f ps, arrival %.1f ps later after %d delay cells" $name $slack \
-    [expr {[earliest_arrival $pin] - $start}] $cells]
-  incr shift_cells $cells
-}
-puts "eco: $shift_cells delay cells for shift hold"
+delay_shift_endpoints $shift_targets $hold_margin
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -268,49 +196,7 @@ if {[llength $clock_delays] > 0} {
   unset_dont_touch $clock_delays
 }
 
-# LEGALIZATION
-# Cells that the repair left alone are locked, so that only new and resized cells move.
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# WIRES
-# Only nets on a new, resized or moved cell lose their wires. flow/eco_route.tcl routes them.
-set moved {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    lappend moved $inst
-  }
-}
-set rerouted {}
-foreach inst $moved {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    dict set rerouted [$net getName] $net
-  }
-}
-foreach net [dict values $rerouted] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed] new or resized cells, [llength $moved] placed anew, [dict size $rerouted] nets to route"
+# LEGALIZATION AND WIRES
+set changed [place_changed $block $before]
+unroute_moved $block $before $changed
 write_db $build/5_3_eco_placed.odb

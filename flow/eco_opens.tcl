@@ -4,8 +4,8 @@
 # wire of the net reaches. open_nets holds those nets.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco_opens.spef
-read_spef $build/5_3_eco_opens.spef
+write_spef $build/${eco}_opens.spef
+read_spef $build/${eco}_opens.spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]
@@ -31,4 +31,4 @@ foreach line [split $report \n] {
 }
 puts "eco opens: $unannotated drivers without parasitics, $partial partly annotated, [llength $open_nets] nets with\
   an open pin: [join [lmap net $open_nets {$net getName}] {, }]"
-file delete $build/5_3_eco_opens.spef
+file delete $build/${eco}_opens.spef

@@ -1,6 +1,7 @@
 source flow/setup.tcl
 
-read_db $build/5_3_eco_placed.odb
+set eco $::env(ECO)
+read_db $build/${eco}_placed.odb
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 file mkdir $build/reports
@@ -9,7 +10,7 @@ file mkdir $build/reports
 # The global router leaves out every net that still has wires, so it routes the changed nets alone and does not
 # count the others' wires. Its incremental mode is of no use here: started on a routed database, it loads no net
 # (GRT-0001) and routes none, and the detailed router then finds no guides for the new nets.
-global_route -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose
+global_route -congestion_report_file $build/reports/${eco}_congestion.rpt -verbose
 
 # PINS WITHOUT ACCESS
 # The router can stop with DRT-1231 on a pin of a net that the repair did not touch, a scan enable pin in every case
@@ -18,7 +19,7 @@ global_route -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verb
 # after the global route, so that they keep the guides of the first global route, which agree with the wires around
 # them. Guides from this global route, which does not see those wires, cost 9,229 violations at 40% of the first
 # pass where the first attempt had none at 20%.
-set access_file $build/5_3_eco_access.txt
+set access_file $build/${eco}_access.txt
 set stopped {}
 if {[file exists $access_file]} {
   set channel [open $access_file]
@@ -198,9 +199,9 @@ proc nets_beside {block windows skip} {
 }
 
 # ROUTER VIOLATIONS
-# Nets that the detailed route left in a violation lose their wires too and keep their guides, so that the route
-# takes them up again. Route 5's detailed route ended on one M6 short between two of bank 2's table data nets.
-set channel [open $build/reports/5_2_route_drc.rpt]
+# Nets that the last route left in a violation lose their wires too and keep their guides, so that the route takes
+# them up again. Route 5's detailed route ended on one M6 short between two of bank 2's table data nets.
+set channel [open $build/reports/$::env(PREVIOUS)_drc.rpt]
 set route_violations [read $channel]
 close $channel
 set violated [lsort -unique [regexp -all -inline {net:\S+} $route_violations]]
@@ -222,7 +223,7 @@ foreach net [nets_beside $block $windows {}] {
 
 utl::teeStringBegin
 set failed [catch {
-  detailed_route -output_drc $build/reports/5_3_eco_drc.rpt -droute_end_iter $route_iterations \
+  detailed_route -output_drc $build/reports/${eco}_drc.rpt -droute_end_iter $route_iterations \
     -drc_report_iter_step 1 -verbose 1
 } message]
 set route_log [utl::teeStringEnd]
@@ -254,7 +255,7 @@ foreach net [$block getNets] {
   if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [$net getWire] ne "NULL"} continue
   lappend unrouted $net
 }
-set channel [open $build/reports/5_3_eco_drc.rpt]
+set channel [open $build/reports/${eco}_drc.rpt]
 set violations [read $channel]
 close $channel
 set left {}
@@ -304,13 +305,13 @@ if {[llength $unrouted] > 0} {
 puts "eco route: [llength $left] nets left in violations after $attempt attempts"
 
 global_connect
-write_db $build/5_3_eco.odb
+write_db $build/${eco}.odb
 
 # Route 6's ECO route rewrote the wires of 51 nets that it was not given and left two pins of one cell without
 # contact and without a violation. A net with an open pin has its pins routed again in the next attempt.
 source flow/eco_opens.tcl
 if {[llength $open_nets] > 0} {
-  file delete $build/5_3_eco.odb
+  file delete $build/${eco}.odb
   if {$attempt >= 6} {
     error "eco route: open pins after $attempt attempts on [join [lmap net $open_nets {$net getName}] {, }]"
   }

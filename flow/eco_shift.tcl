@@ -1,22 +1,24 @@
 source flow/setup.tcl
 
-read_db $build/5_2_route.odb
+set routed $::env(ROUTED)
+read_db $build/$routed.odb
 source flow/net_names.tcl
 
 # SHIFT HOLD ON THE ROUTED WIRES
 # The ECO repairs function mode, in which the crossings between the core and ring domains carry no hold check. Scan
 # shift puts the ring domain on clk and times them. This session reads the extracted wires under the shift
-# constraints and lists each endpoint short of the ECO's hold margin with its slack, and flow/eco.tcl delays it.
+# constraints and lists each endpoint short of the ECO's hold margin with its slack, and the ECO stage that follows
+# delays it.
 # The SPEF is read before and after the constraints, as in flow/eco.tcl.
 foreach corner $corners {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $build/$routed.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/dtf_shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
 foreach corner $corners {
-  read_spef -corner $corner $build/5_2_route.spef
+  read_spef -corner $corner $build/$routed.spef
 }
 report_worst_slack -min
 
@@ -26,7 +28,7 @@ set paths [find_timing_paths -path_delay min -group_path_count $path_limit -endp
 if {[llength $paths] >= $path_limit} {
   error "eco shift: $path_limit endpoints or more under the margin, beyond what this list takes"
 }
-set channel [open $build/5_3_eco_shift.txt w]
+set channel [open $build/$::env(ECO)_shift.txt w]
 set short 0
 foreach path $paths {
   set pin [get_property $path endpoint]
