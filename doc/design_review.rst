@@ -240,3 +240,15 @@ covered by a flow check or a run.
        stay as a fallback.
      - the ECO route on release 1.0's repaired database, one attempt and
        no stop (runs/eco_route.rst), and route 12's own ECO route
+   * - R6
+     - The ECO judges the nets that it changes on placement estimates, and
+       their routes can come out faster. In route 12 a scan input that the
+       ECO's setup repair had given a buffer passed the ECO at +8.0 ps and
+       held at +2.8 ps at FF once routed, below release 1.0's margins.
+     - medium
+     - A hold stage after the swap reads the extracted wires in function
+       mode and in scan shift and puts delay cells in front of each
+       endpoint still short of the ECO's 8 ps margin. Only their nets are
+       routed again, by the ECO route.
+     - the flow's final reports at FF, sign-off ``slack`` at FF
+       (runs/route13.rst)

@@ -11,7 +11,8 @@ routes. Route 4's figures are the flow's on its own extraction of the routed
 database, function mode with ``scan_en`` free, before the ECO stage and
 after the ECO's repair with the new nets estimated. Routes 5 to 10 are
 sign-off's. Route 11's are the flow's after its repair on the global
-routes, and route 12's the flow's final reports, one corner each.
+routes, and those of routes 12 and 13 the flow's final reports, one corner
+each.
 
 .. list-table::
    :header-rows: 1
@@ -208,6 +209,15 @@ routes, and route 12's the flow's final reports, one corner each.
      - 0
      - router 0, ECO route in one attempt
      - 86,892 cells
+   * - route 13
+     - as route 12, with the hold stage on route 12's databases
+     - GDS, final reports
+     - +10.8
+     - 0
+     - +7.8 (func, FF), +7.9 (shift, FF)
+     - 0
+     - router 0, hold route in one attempt
+     - 86,901 cells
 
 Records
 -------
@@ -258,5 +268,7 @@ Records
   release 1.0's floorplan to global route against the stage checks.
 - route12.rst: route 12, release 1.1's flow from an empty build folder
   through the ECO in one attempt, with its layout picture (route12.png).
-- signoff.csv: the main figures of route 10's sign-off run, written by
+- route13.rst: route 13, the hold stage after the swap on route 12's
+  databases, which mends route 12's scan hop at +2.8 ps.
+- signoff.csv: the main figures of route 14's sign-off run, written by
   ``signoff run --record``.
