@@ -1,8 +1,18 @@
 # CELL STATES
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    dict set nets [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
+
 proc cell_states {block} {
   set states {}
   foreach inst [$block getInsts] {
-    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+      [pin_nets $inst]]
   }
   return $states
 }
@@ -127,14 +137,25 @@ proc place_changed {block before} {
 }
 
 # WIRES
-# Only nets on a new, resized or moved cell lose their wires. flow/eco_route.tcl routes them.
+# Only nets on a new, resized or moved cell lose their wires, and the nets of a pin that the repair connected anew on
+# a cell left in place. The setup repair swaps the inputs of commutative cells: route 14's ECO swapped A1 and A2 of
+# one OAI21, whose two nets kept their wires on each other's pins and left both open. flow/eco_route.tcl routes them.
 proc unroute_moved {block before changed} {
   set moved {}
+  set connections {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] \
+    if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [list [[$inst getMaster] getName] \
         [$inst getLocation] [$inst getOrient]]} {
       lappend moved $inst
+      continue
+    }
+    set nets_before [lindex [dict get $before $name] 3]
+    dict for {pin net_name} [pin_nets $inst] {
+      set net_before [expr {[dict exists $nets_before $pin] ? [dict get $nets_before $pin] : ""}]
+      if {$net_before ne $net_name} {
+        lappend connections $name/$pin $net_before $net_name
+      }
     }
   }
   set rerouted {}
@@ -147,11 +168,31 @@ proc unroute_moved {block before changed} {
       dict set rerouted [$net getName] $net
     }
   }
+
+  # A pin moved onto the net of a new buffer has both nets on the buffer, and needs nothing more.
+  set rewired 0
+  foreach {pin net_before net_name} $connections {
+    set added {}
+    foreach name [list $net_before $net_name] {
+      if {$name eq "" || [dict exists $rerouted $name]} continue
+      set net [$block findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rerouted $name $net
+        lappend added $name
+      }
+    }
+    if {[llength $added] > 0} {
+      incr rewired
+      puts "eco: $pin connected anew from [expr {$net_before eq "" ? "no net" : $net_before}] to\
+        [expr {$net_name eq "" ? "no net" : $net_name}], [join $added " and "] to route"
+    }
+  }
   foreach net [dict values $rerouted] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+  puts "eco: $rewired pins on cells left in place connected to nets that kept their wires"
   puts "eco: $changed new or resized cells, [llength $moved] placed anew, [dict size $rerouted] nets to route"
 }
