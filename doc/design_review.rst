@@ -252,3 +252,15 @@ covered by a flow check or a run.
        routed again, by the ECO route.
      - the flow's final reports at FF, sign-off ``slack`` at FF
        (runs/route13.rst)
+   * - R7
+     - The ECO's setup repair swaps the inputs of a commutative cell and
+       leaves the cell where it stands. Both nets keep their wires, each
+       ending on the other's pin, and the ECO route does not touch them.
+       Route 14's ECO route ended its first attempt with no violation and
+       two nets open on one OAI21.
+     - medium
+     - The ECO records each pin's net before its repair, and every net of
+       a pin that the repair connects anew on a cell left in place loses
+       its wires and goes to the ECO route.
+     - the ECO stage run again on route 14's detailed route, and the ECO
+       route's extraction for open pins (runs/route14.rst)
