@@ -7,8 +7,8 @@ sends timestamped trace messages to the trace encoder that sits in its
 northeast notch, and is programmed over a register ring on its south edge.
 This note gives what the chip needs to place, connect, supply and time it.
 
-Every figure here comes from route 10 (runs/route10.rst), which is release
-1.0 at commit e7570b3: from its final database, from its sign-off run, which
+Every figure here comes from route 14 (runs/route14.rst), which is release
+1.1 at commit 13613f9: from its final database, from its sign-off run, which
 ended SIGNOFF PASS and recorded runs/signoff.csv, or from ``make views`` run
 on that database and that sign-off output. The flop clock arrivals were
 measured on the same final database, and where a figure comes from an
@@ -52,8 +52,8 @@ bad case from tests/cases.
      - OpenROAD: a parent holding the block alone is linked to the
        abstract and timed on both models
    * - ``dtf.v``, ``dtf_physical.v``
-     - final netlist without (92,458 cells, the register files included),
-       and with, the physical-only cells (550,694 cells with fillers and
+     - final netlist without (86,930 cells, the register files included),
+       and with, the physical-only cells (564,216 cells with fillers and
        taps), the second with supply connections
      - OpenROAD (OpenSTA): linked to the kit, ports and cell counts equal
        the database's, every logic cell has a timing view
@@ -69,10 +69,10 @@ bad case from tests/cases.
      - the 16 scan chains in shift order (see doc/dft.rst)
      - OpenSTA: every link traced back in ``dtf.v``
 
-In route 10 every read-back check passed. The parasitics check found no net
-partly annotated, and 1,545 drivers without parasitics, none of which drives
+In route 14 every read-back check passed. The parasitics check found no net
+partly annotated, and 1,544 drivers without parasitics, none of which drives
 a load. The ASAP7 extraction has one rule set, so the three SPEF files are
-the same extraction. Route 10's three are equal byte for byte, and equal
+the same extraction. Route 14's three are equal byte for byte, and equal
 the flow's own 6_final.spef but for its date line. Sign-off writes the
 constraints it has read in ns, which a timer with the kit's ps libraries
 would take as ps, so each SDC view is read in ns and written again in the
@@ -83,7 +83,7 @@ Outline
 
 The die is an L. Its bounding box is the LEF macro's size, and the
 northeast notch belongs to the trace encoder. The figures are those of
-route 10's abstract and floor plan log.
+route 14's abstract and floor plan log.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ Signal pins stand on the outline: horizontal ones on M4 on the west edge and
 the notch's west edge, vertical ones on M5 on the south edge and the notch's
 south edge. Each is 0.024 um wide and 0.4 um deep. Store pins stand 0.192 um
 apart, but for 14 steps of 0.144 um in each port (15 in ``st3_*``). The
-spans below are pin centres from route 10's build/views/dtf_pins.txt.
+spans below are pin centres from route 14's build/views/dtf_pins.txt.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ Supply
 
 VDD and VSS are pins on the block's M8 and M9 mesh. Every strap is 2.0 um
 wide, and the straps of the two rails alternate. The table is read from
-route 10's abstract.
+route 14's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +222,7 @@ and rows 50 um apart, which is the specification's densest feed. VDD has
 five columns and VSS five, and the notch takes the upper rows of the two
 eastern columns, so each rail has 16 feeds.
 The table gives the feed points and the current that each one gave in
-route 10, from ``tclsh scripts/feed_currents.tcl`` on the ir folder of its
+route 14, from ``tclsh scripts/feed_currents.tcl`` on the ir folder of its
 sign-off run. Each rail carries 282.8 mA (est.), and all currents are
 estimates.
 
@@ -252,7 +252,7 @@ estimates.
      - 40.3 mA
      - 11.6 mA
      - 9.0 mA
-     - 15.1 mA
+     - 15.0 mA
    * - VDD
      - 173.18
      - 37.1 mA
@@ -270,11 +270,11 @@ estimates.
      - 5.3 mA
      - 4.7 mA
      - 4.6 mA
-     - 5.5 mA
+     - 5.4 mA
    * - VSS
      - 58.43
      - 25.0 mA
-     - 9.3 mA
+     - 9.4 mA
      - 9.2 mA
      - 27.6 mA
    * - VSS
@@ -291,17 +291,17 @@ estimates.
      - 
    * - VSS
      - 220.43
-     - 34.1 mA
+     - 34.0 mA
      - 22.8 mA
      - 
      - 
 
 The feeds along y = 15 um carry the most, since 18 of the 24 register
-files stand along the south edge. With these feeds route 10 dropped 1.50% on
+files stand along the south edge. With these feeds route 14 dropped 1.50% on
 VDD and 1.56% on VSS (est.), within the specification's 3%, the worst at
-``u_bank6.u_sq_lo.u_ram`` and ``u_bank6.u_lvt.u_ram``. Route 6 dropped the
-same, with feed currents that differ from route 10's by 0.1 mA at one VSS
-feed (34.0 mA at x = 220.43 um, y = 15 um).
+``u_bank6.u_sq_lo.u_ram`` and ``u_bank6.u_lvt.u_ram``. Route 10 (release
+1.0) dropped the same, with feed currents that differ from route 14's by
+0.1 mA at four feeds and are equal at the others.
 
 Clocks
 ------
@@ -326,7 +326,7 @@ at the port and without derates, which the chip adds. Sign-off's mean
 arrival at the registers includes the BUFx4 that the constraints put at each
 input and the 5% derates, and takes each register midway between its early
 and its late arrival. The port budgets count from that mean arrival. All
-figures in the table are route 10's, function mode, rising edge.
+figures in the table are route 14's, function mode, rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -338,55 +338,56 @@ figures in the table are route 10's, function mode, rising edge.
      - latest flop, late arrival
      - sign-off mean arrival
    * - ``clk``, SS
-     - 263.8 ps
-     - 427.4 ps
-     - 271.5 ps
-     - 472.1 ps
-     - 380.1 ps
+     - 264.8 ps
+     - 422.7 ps
+     - 274.9 ps
+     - 469.9 ps
+     - 378.5 ps
    * - ``clk``, FF
-     - 172.5 ps
-     - 269.3 ps
      - 172.2 ps
-     - 291.7 ps
-     - 236.2 ps
+     - 271.7 ps
+     - 172.8 ps
+     - 295.5 ps
+     - 233.4 ps
    * - ``ring_clk``, SS
-     - 119.5 ps
-     - 182.9 ps
-     - 133.4 ps
-     - 214.0 ps
-     - 181.4 ps
+     - 120.1 ps
+     - 176.8 ps
+     - 133.9 ps
+     - 207.5 ps
+     - 181.7 ps
    * - ``ring_clk``, FF
-     - 77.8 ps
-     - 119.7 ps
-     - 81.4 ps
-     - 134.0 ps
-     - 110.1 ps
+     - 78.0 ps
+     - 114.6 ps
+     - 81.5 ps
+     - 128.6 ps
+     - 110.2 ps
 
-Model figures are read from route 10's ``dtf_func_SS.lib`` and
-``dtf_func_FF.lib``. The flop figures were measured on route 10's final
+Model figures are read from route 14's ``dtf_func_SS.lib`` and
+``dtf_func_FF.lib``. The flop figures were measured on route 14's final
 database with the flow's 6_final.spef, one corner a session, under the
 function constraints as sign-off reads them, so with the BUFx4 at the clock
-ports and the 5% derates. At both corners the earliest ``clk`` flop is
-``u_bank2.delta_q[208]`` and the latest ``u_bank4.entry_q[21]``, and the
+ports and the 5% derates. The earliest ``clk`` flop is
+``u_bank2.delta_q[154]`` at SS and ``u_bank2.delta_q[152]`` at FF, and the
+latest is ``u_arb.g_bank[4].u_head_queue.next_q[74]`` at both corners. The
 earliest and latest ``ring_clk`` flops are ``u_ring.lost[108]`` and
 ``u_ring.ring_out_data[5]``. Without the driving cell and the derates, as
-the models are made, the same measurement puts the flops within 0.3 ps of
+the models are made, the same measurement puts the flops within 0.1 ps of
 the model figures, so the models' clock tree paths span the flops' own
 insertion.
 
-The mean arrivals are sign-off's ``clock_arrival`` figures of route 10, and
+The mean arrivals are sign-off's ``clock_arrival`` figures of route 14, and
 the mean over the flops in the measurement agrees within 0.1 ps. At TT
-sign-off gives 287.3 ps for ``clk`` and 135.7 ps for ``ring_clk``. The
-``clk`` port registers stand within 35.8 ps of the mean at SS, 24.0 ps at
-TT and 18.9 ps at FF, the latest ``u_bank4.message[21]`` at SS, since the
+sign-off gives 285.0 ps for ``clk`` and 135.9 ps for ``ring_clk``. The
+``clk`` port registers stand within 34.3 ps of the mean at SS, 23.9 ps at
+TT and 18.5 ps at FF, the latest ``u_bank4.message[21]`` at SS, since the
 ECO delays the clocks of the early ones. The ``ring_clk`` port registers
-stand within 17.6 ps of their mean at SS.
+stand within 11.2 ps of their mean at SS.
 
 The chip should time the block on propagated clocks. With ideal clocks
 OpenSTA takes the model's clock tree path off every clock-to-output arc, and
 with both models loaded in one session it takes the slow path at the fast
-corner too. On route 10's views a parent timed that way puts ``tr_valid``
-99.1 ps before the ``clk`` edge at FF, where the fast model gives 328.3 ps
+corner too. On route 14's views a parent timed that way puts ``tr_valid``
+73.4 ps before the ``clk`` edge at FF, where the fast model gives 349.3 ps
 after it, so the ``make views`` check times its parent on propagated clocks.
 
 Resets
@@ -510,16 +511,16 @@ Timing models
 - The models carry no on-chip-variation derate, which the chip's
   constraints add, as they do no driving cell or load at the ports.
 - VDD and VSS are power and ground pins. An output's pin capacitance is the
-  block's own net behind the pin (11.6 fF on ``tr_valid`` in route 10's
+  block's own net behind the pin (9.7 fF on ``tr_valid`` in route 14's
   models), which a parent adds to its load.
 - ``st<p>_addr[2:0]`` have no arcs. ``test_mode`` and ``scan_en`` have none,
   being held by case analysis in function mode, so ``shift`` and ``bist``
   are timed on the netlist with the SPEF and the SDC views.
-- In route 10's models ``tr_valid`` leaves 558.9 ps after ``clk`` at SS at
-  the model's own load, and 328.3 ps at FF. The latest clock-to-output of
-  the views check is ``tr_data[4]``, at 598.7 ps and 351.1 ps.
-- The block's own hold margin is thin at FF: 7.5 ps in function mode and
-  5.0 ps in shift in route 10's sign-off. The models do not show it. A chip
+- In route 14's models ``tr_valid`` leaves 601.2 ps after ``clk`` at SS at
+  the model's own load, and 349.3 ps at FF. It is the latest
+  clock-to-output of the views check at both corners.
+- The block's own hold margin is thin at FF: 8.0 ps in function mode and
+  8.0 ps in shift in route 14's sign-off. The models do not show it. A chip
   that times the block flat, with its own clock arrivals at the pins, should
   check hold inside the block again.
 
