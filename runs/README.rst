@@ -12,7 +12,7 @@ database, function mode with ``scan_en`` free, before the ECO stage and
 after the ECO's repair with the new nets estimated. Routes 5 to 10 are
 sign-off's. Route 11's are the flow's after its repair on the global
 routes, and those of routes 12 and 13 the flow's final reports, one corner
-each.
+each. Route 14's are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -218,6 +218,24 @@ each.
      - 0
      - router 0, hold route in one attempt
      - 86,901 cells
+   * - route 14
+     - as route 13, built from an empty folder, release 1.1
+     - GDS, whole sign-off, release run, views
+     - +10.1
+     - 0
+     - +8.0 (func and shift, FF)
+     - 0
+     - router 0, ECO route in two attempts
+     - 86,906 cells
+   * - route 14 ECO again
+     - as route 14, with the ECO's rule for pins connected anew
+     - ECO route
+     - 
+     - 
+     - 
+     - 0
+     - router 0, ECO route in one attempt
+     - 
 
 Records
 -------
@@ -270,5 +288,8 @@ Records
   through the ECO in one attempt, with its layout picture (route12.png).
 - route13.rst: route 13, the hold stage after the swap on route 12's
   databases, which mends route 12's scan hop at +2.8 ps.
+- route14.rst: route 14, release 1.1 from an empty build folder through
+  ``make signoff``, the release run and ``make views``, the cause of its
+  second ECO route attempt and the ECO run again with its cure.
 - signoff.csv: the main figures of route 14's sign-off run, written by
   ``signoff run --record``.
