@@ -7,11 +7,11 @@ March C- test on all 24 register files at once. Scan runs in ``shift`` mode,
 BIST in function mode at the full clock, started and read over the register
 ring.
 
-The chain figures come from route 10 (runs/route10.rst), release 1.0: its
+The chain figures come from route 15 (runs/route15.rst), release 1.2: its
 final database, read by scripts/scan_chains.tcl into the chain list that
-``make views`` writes as build/views/dtf_scan_chains.txt. They equal route
-6's. The BIST figures come from route 10's sign-off bench, which ran
-``mbist`` and ``mbist_fault`` on the RTL.
+``make views`` writes as build/views/dtf_scan_chains.txt. The BIST figures
+come from the sign-off bench of route 15, which ran ``mbist`` and
+``mbist_fault`` on the RTL, and of route 10 where this note says so.
 
 Scan chains
 -----------
@@ -21,7 +21,9 @@ SDFHx1 before placement (scripts/scan_swap.tcl). After global placement
 scripts/scan_stitch.tcl cuts the 16,781 scan flops into 16 stripes of equal
 count from west to east, and each chain runs north through the west half of
 its stripe and back south through the east half, so that both ends lie near
-the scan pins on the south edge. A port buffer stands at each scan pin.
+the scan pins on the south edge. Between its two ends a chain takes the
+flops of one clock gate in a row, in location order, so that a hop between
+two clock nets is rare. A port buffer stands at each scan pin.
 SDFHx1 has only QN, so every flop inverts the data that it passes on.
 
 Three rules hold for every chain. A synchronizer's second stage follows its
@@ -42,49 +44,49 @@ flop's scan enable comes straight from ``scan_en`` through buffers.
      - ``scan_in[0]``, ``scan_out[0]``
      - 1,049
      - 2
-     - 19
+     - 26
      - inverted
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 1,049
      - 2
-     - 38
+     - 37
      - inverted
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 1,048
      - 2
-     - 75
+     - 103
      - equal
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 1,049
      - 2
-     - 154
+     - 143
      - inverted
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - 1,049
      - 2
-     - 182
+     - 180
      - inverted
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - 1,049
      - 2
-     - 85
+     - 97
      - inverted
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - 1,049
-     - 2
-     - 21
+     - 0
+     - 0
      - inverted
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - 1,049
-     - 2
-     - 12
+     - 0
+     - 0
      - inverted
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
@@ -137,7 +139,8 @@ flop's scan enable comes straight from ``scan_en`` through buffers.
 
 The chains are balanced within 0.1% (1,048 to 1,049 flops against the 10%
 allowed), 16,781 flops in all. The 586 ring-domain flops lie in chains 0 to
-7, gathered into one run in each chain. A bit shifted into ``scan_in[i]``
+5, gathered into one run in each chain, with a lockup latch on the hop into
+the run and on the hop out of it. A bit shifted into ``scan_in[i]``
 leaves ``scan_out[i]`` after as many ``clk`` cycles as the chain has flops,
 inverted when that count is odd, since a lockup latch does not invert.
 
@@ -208,6 +211,11 @@ must. The ECO also puts small
 delay buffers in front of the clock pins of early port registers, among
 them the first flop of chain 5, which the chain list does not show and the
 shift does not see.
+
+Route 15 (release 1.2) stitches the flops of one clock gate in a row and
+carries 12 lockup latches, on chains 0 to 5. Its own check ``scan_shift``
+passed through all 16 chains and its bad case failed as it must, and its
+sign-off met hold in shift by 22.15 ps at SS and 8.03 ps at FF.
 No capture mode (``test_mode`` 1, ``scan_en`` 0) is constrained, and no
 pattern set has been generated.
 
@@ -264,8 +272,8 @@ The March takes 1,280 cycles. The run then writes zero to every table word
 reset: queues empty, ranges disabled until the next commit. The bench run
 ``mbist`` measured 1,420 core cycles from the BIST_START write to the stamp
 of the restart message, against the limit of 2,000: the March, the clear,
-and 12 cycles for the ring-to-core request and the register steps (route 10's
-sign-off bench run, ``FIGURE bist_cycles 1420``, as in routes 3 and 6).
+and 12 cycles for the ring-to-core request and the register steps (route 15's
+sign-off bench run, ``FIGURE bist_cycles 1420``, as in routes 3, 6 and 10).
 
 Starting and reading BIST
 -------------------------
@@ -353,7 +361,7 @@ by m and STATUS showing BIST_DONE without BIST_PASS. A run with good macros
 must end with BIST_FAIL at 0 and BIST_PASS set. Three more rounds reset the
 core in the middle of a failing run and check that BIST_FAIL and the BIST
 bits of STATUS read 0 afterwards, and that a clean run then passes. In
-route 10's sign-off bench run every one of these held:
+route 15's sign-off bench run every one of these held:
 
 .. list-table::
    :header-rows: 1
@@ -380,7 +388,7 @@ Lines of that run::
 
 Macro 255 stands for no faulty macro. Sign-off's gatesim check ran the same
 bench, models and faults on the synthesized and the final netlist, and
-passed in routes 3, 5, 6 and 10.
+passed in routes 3, 5, 6, 10 and 15.
 
 The ``resets`` run also resets the core in each core cycle of the
 BIST_START handshake. After every one of those resets BIST_FAIL and the BIST

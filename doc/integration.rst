@@ -7,10 +7,10 @@ sends timestamped trace messages to the trace encoder that sits in its
 northeast notch, and is programmed over a register ring on its south edge.
 This note gives what the chip needs to place, connect, supply and time it.
 
-Every figure here comes from route 14 (runs/route14.rst), which is release
-1.1 at commit 13613f9: from its final database, from its sign-off run, which
-ended SIGNOFF PASS and recorded runs/signoff.csv, or from ``make views`` run
-on that database and that sign-off output. The flop clock arrivals were
+Every figure here comes from route 15 (runs/route15.rst), which is release
+1.2: from its final database, from its sign-off run, which ended SIGNOFF
+PASS and recorded runs/signoff.csv, or from ``make views`` run on that
+database and that sign-off output. The flop clock arrivals were
 measured on the same final database, and where a figure comes from an
 earlier run this note names the run. Figures marked (est.) rest on the
 register files' typical-only timing views or on their stated power.
@@ -52,8 +52,8 @@ bad case from tests/cases.
      - OpenROAD: a parent holding the block alone is linked to the
        abstract and timed on both models
    * - ``dtf.v``, ``dtf_physical.v``
-     - final netlist without (86,930 cells, the register files included),
-       and with, the physical-only cells (564,216 cells with fillers and
+     - final netlist without (87,290 cells, the register files included),
+       and with, the physical-only cells (563,652 cells with fillers and
        taps), the second with supply connections
      - OpenROAD (OpenSTA): linked to the kit, ports and cell counts equal
        the database's, every logic cell has a timing view
@@ -69,10 +69,10 @@ bad case from tests/cases.
      - the 16 scan chains in shift order (see doc/dft.rst)
      - OpenSTA: every link traced back in ``dtf.v``
 
-In route 14 every read-back check passed. The parasitics check found no net
-partly annotated, and 1,544 drivers without parasitics, none of which drives
+In route 15 every read-back check passed. The parasitics check found no net
+partly annotated, and 1,522 drivers without parasitics, none of which drives
 a load. The ASAP7 extraction has one rule set, so the three SPEF files are
-the same extraction. Route 14's three are equal byte for byte, and equal
+the same extraction. Route 15's three are equal byte for byte, and equal
 the flow's own 6_final.spef but for its date line. Sign-off writes the
 constraints it has read in ns, which a timer with the kit's ps libraries
 would take as ps, so each SDC view is read in ns and written again in the
@@ -83,7 +83,7 @@ Outline
 
 The die is an L. Its bounding box is the LEF macro's size, and the
 northeast notch belongs to the trace encoder. The figures are those of
-route 14's abstract and floor plan log.
+route 15's abstract and floor plan log.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ Signal pins stand on the outline: horizontal ones on M4 on the west edge and
 the notch's west edge, vertical ones on M5 on the south edge and the notch's
 south edge. Each is 0.024 um wide and 0.4 um deep. Store pins stand 0.192 um
 apart, but for 14 steps of 0.144 um in each port (15 in ``st3_*``). The
-spans below are pin centres from route 14's build/views/dtf_pins.txt.
+spans below are pin centres from route 15's build/views/dtf_pins.txt.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ Supply
 
 VDD and VSS are pins on the block's M8 and M9 mesh. Every strap is 2.0 um
 wide, and the straps of the two rails alternate. The table is read from
-route 14's abstract.
+route 15's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +222,8 @@ and rows 50 um apart, which is the specification's densest feed. VDD has
 five columns and VSS five, and the notch takes the upper rows of the two
 eastern columns, so each rail has 16 feeds.
 The table gives the feed points and the current that each one gave in
-route 14, from ``tclsh scripts/feed_currents.tcl`` on the ir folder of its
-sign-off run. Each rail carries 282.8 mA (est.), and all currents are
+route 15, from ``tclsh scripts/feed_currents.tcl`` on the ir folder of its
+sign-off run. Each rail carries 282.7 mA (est.), and all currents are
 estimates.
 
 .. list-table::
@@ -237,22 +237,22 @@ estimates.
      - y = 165 um
    * - VDD
      - 11.18
-     - 5.7 mA
+     - 5.6 mA
      - 5.2 mA
      - 5.4 mA
      - 6.8 mA
    * - VDD
      - 65.18
      - 30.9 mA
-     - 9.0 mA
+     - 9.1 mA
      - 9.3 mA
      - 30.6 mA
    * - VDD
      - 119.18
-     - 40.3 mA
-     - 11.6 mA
+     - 40.2 mA
+     - 11.7 mA
      - 9.0 mA
-     - 15.0 mA
+     - 15.1 mA
    * - VDD
      - 173.18
      - 37.1 mA
@@ -262,15 +262,15 @@ estimates.
    * - VDD
      - 227.18
      - 29.3 mA
-     - 23.4 mA
+     - 23.3 mA
      - 
      - 
    * - VSS
      - 4.43
-     - 5.3 mA
-     - 4.7 mA
+     - 5.2 mA
+     - 4.8 mA
      - 4.6 mA
-     - 5.4 mA
+     - 5.5 mA
    * - VSS
      - 58.43
      - 25.0 mA
@@ -279,7 +279,7 @@ estimates.
      - 27.6 mA
    * - VSS
      - 112.43
-     - 39.5 mA
+     - 39.4 mA
      - 12.3 mA
      - 9.5 mA
      - 19.4 mA
@@ -292,16 +292,16 @@ estimates.
    * - VSS
      - 220.43
      - 34.0 mA
-     - 22.8 mA
+     - 22.7 mA
      - 
      - 
 
 The feeds along y = 15 um carry the most, since 18 of the 24 register
-files stand along the south edge. With these feeds route 14 dropped 1.50% on
+files stand along the south edge. With these feeds route 15 dropped 1.50% on
 VDD and 1.56% on VSS (est.), within the specification's 3%, the worst at
-``u_bank6.u_sq_lo.u_ram`` and ``u_bank6.u_lvt.u_ram``. Route 10 (release
-1.0) dropped the same, with feed currents that differ from route 14's by
-0.1 mA at four feeds and are equal at the others.
+``u_bank6.u_sq_lo.u_ram`` and ``u_bank6.u_lvt.u_ram``. Route 14 (release
+1.1) dropped the same, with feed currents that differ from route 15's by
+0.1 mA at eleven feeds and are equal at the others.
 
 Clocks
 ------
@@ -326,7 +326,7 @@ at the port and without derates, which the chip adds. Sign-off's mean
 arrival at the registers includes the BUFx4 that the constraints put at each
 input and the 5% derates, and takes each register midway between its early
 and its late arrival. The port budgets count from that mean arrival. All
-figures in the table are route 14's, function mode, rising edge.
+figures in the table are route 15's, function mode, rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -338,50 +338,50 @@ figures in the table are route 14's, function mode, rising edge.
      - latest flop, late arrival
      - sign-off mean arrival
    * - ``clk``, SS
-     - 264.8 ps
-     - 422.7 ps
-     - 274.9 ps
-     - 469.9 ps
-     - 378.5 ps
+     - 267.4 ps
+     - 398.3 ps
+     - 274.5 ps
+     - 439.9 ps
+     - 361.1 ps
    * - ``clk``, FF
-     - 172.2 ps
-     - 271.7 ps
-     - 172.8 ps
-     - 295.5 ps
-     - 233.4 ps
+     - 168.1 ps
+     - 255.1 ps
+     - 170.2 ps
+     - 276.2 ps
+     - 226.7 ps
    * - ``ring_clk``, SS
-     - 120.1 ps
-     - 176.8 ps
-     - 133.9 ps
-     - 207.5 ps
-     - 181.7 ps
+     - 139.2 ps
+     - 169.7 ps
+     - 149.9 ps
+     - 197.8 ps
+     - 172.5 ps
    * - ``ring_clk``, FF
-     - 78.0 ps
-     - 114.6 ps
-     - 81.5 ps
-     - 128.6 ps
-     - 110.2 ps
+     - 87.4 ps
+     - 108.8 ps
+     - 89.8 ps
+     - 121.7 ps
+     - 104.2 ps
 
-Model figures are read from route 14's ``dtf_func_SS.lib`` and
-``dtf_func_FF.lib``. The flop figures were measured on route 14's final
-database with the flow's 6_final.spef, one corner a session, under the
-function constraints as sign-off reads them, so with the BUFx4 at the clock
-ports and the 5% derates. The earliest ``clk`` flop is
-``u_bank2.delta_q[154]`` at SS and ``u_bank2.delta_q[152]`` at FF, and the
-latest is ``u_arb.g_bank[4].u_head_queue.next_q[74]`` at both corners. The
-earliest and latest ``ring_clk`` flops are ``u_ring.lost[108]`` and
-``u_ring.ring_out_data[5]``. Without the driving cell and the derates, as
-the models are made, the same measurement puts the flops within 0.1 ps of
-the model figures, so the models' clock tree paths span the flops' own
-insertion.
+Model figures are read from route 15's ``dtf_func_SS.lib`` and
+``dtf_func_FF.lib``. The flop figures come from the own check
+``clock_tree`` on route 15's final database, which reads the flow's
+6_final.spef in a session of one corner under the function constraints, so
+with the BUFx4 at the clock ports and the 5% derates
+(build/flow/dtf/reports). The earliest ``clk`` flop is
+``u_bank2.delta_q[8]`` at both corners, and the latest is
+``u_bank3.entry_q[145]`` at SS and ``u_bank3.read_q[55]`` at FF. The
+earliest and latest ``ring_clk`` flops are
+``u_ring.u_registers.ranges[286]`` and ``u_ring.ring_out_data[1]``. The
+models' clock tree paths were not compared with the flops' arrivals without
+the driving cell and the derates in route 15.
 
-The mean arrivals are sign-off's ``clock_arrival`` figures of route 14, and
-the mean over the flops in the measurement agrees within 0.1 ps. At TT
-sign-off gives 285.0 ps for ``clk`` and 135.9 ps for ``ring_clk``. The
-``clk`` port registers stand within 34.3 ps of the mean at SS, 23.9 ps at
-TT and 18.5 ps at FF, the latest ``u_bank4.message[21]`` at SS, since the
-ECO delays the clocks of the early ones. The ``ring_clk`` port registers
-stand within 11.2 ps of their mean at SS.
+The mean arrivals are sign-off's ``clock_arrival`` figures of route 15, and
+the mean over the flops of the own check agrees within 0.1 ps. At TT
+sign-off gives 274.2 ps for ``clk`` and 128.8 ps for ``ring_clk``. The
+``clk`` port registers stand within 20.9 ps of the mean at SS, 16.8 ps at
+TT and 15.4 ps at FF. The furthest is ``u_arb.output_data_q[62]``, late,
+at SS and ``u_bank2.message[18]``, early, at TT and FF. The ``ring_clk``
+port registers stand within 11.2 ps of their mean at SS.
 
 The chip should time the block on propagated clocks. With ideal clocks
 OpenSTA takes the model's clock tree path off every clock-to-output arc, and
@@ -512,16 +512,15 @@ Timing models
 - The models carry no on-chip-variation derate, which the chip's
   constraints add, as they do no driving cell or load at the ports.
 - VDD and VSS are power and ground pins. An output's pin capacitance is the
-  block's own net behind the pin (9.7 fF on ``tr_valid`` in route 14's
+  block's own net behind the pin (12.2 fF on ``tr_valid`` in route 15's
   models), which a parent adds to its load.
 - ``st<p>_addr[2:0]`` have no arcs. ``test_mode`` and ``scan_en`` have none,
   being held by case analysis in function mode, so ``shift`` and ``bist``
   are timed on the netlist with the SPEF and the SDC views.
-- In route 14's models ``tr_valid`` leaves 601.2 ps after ``clk`` at SS at
-  the model's own load, and 349.3 ps at FF. It is the latest
-  clock-to-output of the views check at both corners.
+- In route 15's views check the latest clock-to-output is 584.7 ps after
+  the clock at SS and 343.0 ps at FF, with propagated clocks.
 - The block's own hold margin is thin at FF: 8.0 ps in function mode and
-  8.0 ps in shift in route 14's sign-off. The models do not show it. A chip
+  8.0 ps in shift in route 15's sign-off. The models do not show it. A chip
   that times the block flat, with its own clock arrivals at the pins, should
   check hold inside the block again.
 

@@ -12,7 +12,7 @@ database, function mode with ``scan_en`` free, before the ECO stage and
 after the ECO's repair with the new nets estimated. Routes 5 to 10 are
 sign-off's. Route 11's are the flow's after its repair on the global
 routes, and those of routes 12 and 13 the flow's final reports, one corner
-each. Route 14's are sign-off's, and route 15's the flow's final reports.
+each. Routes 14 and 15 are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -236,13 +236,12 @@ each. Route 14's are sign-off's, and route 15's the flow's final reports.
      - 0
      - router 0, ECO route in one attempt
      - 
-
    * - route 15
      - release 1.2, built from an empty folder with the ECO route's keep-out
-     - GDS, sign-off started
-     - +9.65 (flow)
+     - GDS, whole sign-off, release run and views
+     - +9.6
      - 0
-     - +8.03 (func and shift, FF, flow)
+     - +8.0 (func and shift, FF)
      - 0
      - router 0, ECO route in one attempt
      - 87,266 cells
@@ -256,9 +255,9 @@ Records
 - route.rst: the first two routed runs, their whole sign-off runs and what
   each changed.
 - release.rst: route 3, the first ``make signoff`` from a clean checkout,
-  with its final layout picture (route.png, written by flow/picture.tcl and
-  reduced by ``make pictures``), and route 4, which takes the flow's later
-  changes as far as global route.
+  and route 4, which takes the flow's later changes as far as global route.
+- route.png: the final layout picture of the latest release, route 15's,
+  written by flow/picture.tcl and reduced by ``make pictures``.
 - route4.rst: route 4 to detailed route and the ECO stage, with the traps
   that the stage met on the routed database.
 - bist_power.rst: sign-off's power breakdown in BIST mode and the grid
@@ -302,7 +301,8 @@ Records
   ``make signoff``, the release run and ``make views``, the cause of its
   second ECO route attempt and the ECO run again with its cure.
 - route15.rst: route 15, release 1.2's RTL from an empty build folder to
-  the final layout, the ECO route's keep-out at the notch's edge, and the
-  start of its sign-off run, with its layout picture (route15.png).
-- signoff.csv: the main figures of route 14's sign-off run, written by
+  the final layout, the ECO route's keep-out at the notch's edge, its
+  sign-off run, release runs and views, with its layout picture
+  (route15.png).
+- signoff.csv: the main figures of route 15's sign-off run, written by
   ``signoff run --record``.

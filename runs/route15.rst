@@ -4,8 +4,8 @@ Route 15
 Route 15 is release 1.2's build. It ran release 1.1's flow, with the ECO's
 rule for pins connected anew, on the RTL of release 1.2 from an empty build
 folder in a clean clone, on 12 threads for every stage, then the sign-off
-run that recorded runs/signoff.csv, the release run beside it and
-``make views`` on its database.
+run that recorded runs/signoff.csv, the release runs and ``make views`` on
+its database.
 
 The change
 ----------
@@ -241,25 +241,92 @@ endpoints where route 14's put 34. The delay cells stay under release
 Sign-off
 --------
 
-``make signoff THREADS=12 SIGNOFF_JOBS=11 OWN_THREADS=4
-SIGNOFF_FLAGS=--record`` started on route 15's final layout, taking every
-flow stage over by its hashes. Its clone lies outside the project's
-workspace, so the lock check found nothing to compare (N/A), and ``signoff
-lock`` was run in the working checkout instead. The checks that had ended
-after ten minutes passed, the bench with the new ``mbist_fault`` and the
-equivalence of the final netlist with the RTL among them::
+A first ``make signoff`` on 11 sign-off jobs did not end, and its checks
+are not counted here. ``make signoff THREADS=12 SIGNOFF_JOBS=6
+OWN_THREADS=4 SIGNOFF_FLAGS=--record`` then ran in the same clone, at a
+commit whose files equal b5ff539's but for runs/ and the README. It took
+every flow stage over by its hashes and exited with status 0. The sign-off
+command took 9,040 s, most of it in the exceptions check (9,035 s), beside
+a release run on 5 jobs::
 
-    PASS  size         2 of 2 items passed, 49 s
-    PASS  structure    7 of 7 items passed, 57 s
-    PASS  design       14 of 14 items passed, 122 s
-    PASS  placement    4 of 4 items passed, 126 s
-    PASS  bench        16 of 16 items passed, 184 s
-    PASS  crossings    9 of 9 items passed, 185 s
-    PASS  coverage     3 of 3 items passed, 275 s
-    PASS  equiv        6 of 6 items passed, 444 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        16 of 16 items passed, 296 s
+    PASS  equiv        6 of 6 items passed, 1124 s
+    PASS  slack        54 of 54 items passed, 1744 s
+    PASS  routing      6 of 6 items passed, 3684 s
+    PASS  drc          3 of 3 items passed, 3890 s
+    PASS  mutants      2 of 2 items passed, 4101 s
+    PASS  exceptions   3 of 3 items passed, 9035 s
+    SIGNOFF PASS dtf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    open items: PASS, 7 own checks, 0 open
 
-The rest of the sign-off run, the own checks, the release run and the
-views did not end, so route 15 has no sign-off verdict.
+The recording run wrote runs/signoff.csv, committed as 11d11bb. The
+release run beside it started at the commit before, whose runs/signoff.csv
+was still route 14's, and failed only the record check, on a figure that
+is compared exactly::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail excepted_endpoints: 2068, recorded as 2084 (within 0.02)
+    SIGNOFF FAIL dtf (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A second release run, from a clean clone at 11d11bb on the same database
+and 8 jobs, ended SIGNOFF PASS in 6,949 s, its figures equal to the
+record::
+
+    PASS  exceptions   3 of 3 items passed, 6440 s
+    PASS  routing      6 of 6 items passed, 6949 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS dtf: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make views -j6`` built every view from the final database and the
+recording run's output in about 11 minutes, and all 15 read-back checks
+passed. The sign-off figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - route 14
+     - route 15
+   * - setup at SS, func and bist (est.)
+     - +10.15 ps
+     - +9.65 ps
+   * - hold at SS, TT and FF, func (est.)
+     - +13.83, +11.64 and +8.00 ps
+     - +22.15, +14.36 and +8.03 ps
+   * - hold at SS, TT and FF, shift
+     - +15.29, +10.87 and +8.00 ps
+     - +22.15, +14.36 and +8.03 ps
+   * - power, clock power and leakage, BIST (est.)
+     - 197.964, 7.741 and 3.298 mW
+     - 197.894, 7.662 and 3.300 mW
+   * - placed cells, standard-cell area
+     - 86,906, 13,440.6 um2
+     - 87,266, 13,469.3 um2
+   * - ``clk`` port register skew, func, SS
+     - 34.3 ps
+     - 20.9 ps
+   * - clock skew
+     - 137.9 ps
+     - 144.6 ps
+   * - worst slew, SS and FF
+     - 285.9 ps at SS
+     - 284.6 and 304.4 ps
+   * - mean ``clk`` arrival, SS and FF
+     - 378.5 and 233.4 ps
+     - 361.1 and 226.7 ps
+   * - IR drop, worst rail (est.)
+     - 1.56%
+     - 1.56%
+   * - routed wire, vias
+     - 897,273 um, 1,117,484
+     - 903,398 um, 1,128,023
+
+The own checks report chains of 1,048 to 1,049 flops with 12 lockup
+latches, all 16 chains shifting, and 10.1% SLVT of 87,266 cells. The
+mutant check left one survivor in each set, mutant 27 in ``dtf_order_arb``
+and mutant 96 in ``dtf_watch``. The drc check ran the deck on 92 of the die's
+456 windows.
 
 .. image:: route15.png
    :width: 450
@@ -269,18 +336,15 @@ Route 15's final layout, from the flow's final picture.
 Not done or not checked
 -----------------------
 
-- Release 1.2 is not signed off. Route 15's sign-off run, its own checks,
-  the release run and ``make views`` had not ended when we stopped, and no
-  runs/signoff.csv comes from route 15. The flow to the final layout takes
-  about 4 hours on 12 threads and the sign-off run about 2 hours more, so
-  a release from an empty folder does not fit into one working stretch of
-  six hours.
-- The setup margin at SS in the flow's report, +9.65 ps, is 0.35 ps under
-  release 1.1's target of +10 ps.
+- The setup margin at SS, +9.65 ps, is 0.35 ps under release 1.1's target
+  of +10 ps.
+- The core to ring crossing in shift at FF missed its stage check bound at
+  4_cts and 5_1_grt, and the ECO's shift step mended it with 189 delay
+  cells.
 - The keep-out rule has met one case, route 15's notch edge. It was not
   tried on route 14's databases or on a violation of another kind.
 - The flow was built once at this commit, and only in part in one make
   call: the ECO stage and the stages after it ran in a second call after
   the rule was added.
-- doc/integration.rst keeps route 14's figures. Its interface is
-  unchanged, but the clock figures of a route 15 release would differ.
+- The worst slew at FF, 304.4 ps on ``_094286_/A2``, is higher than at SS.
+  Its cause was not looked into.
