@@ -478,9 +478,11 @@ are not stored and read 0. Range registers reset to 0.
 
 A write to STATUS clears each sticky bit (1 to 3) whose data bit is 1.
 Every BIST_START write clears BIST_DONE, BIST_PASS and BIST_REFUSED in the
-ring's copy at once, and a refused one then sets BIST_REFUSED. The BIST bits
-are not copied while that command is BUSY, so once BUSY has fallen STATUS
-never shows BIST state from before the command.
+ring's copy at once and keeps BIST_RUNNING, and a refused one then sets
+BIST_REFUSED. The BIST bits are not copied while that command is BUSY, so once
+BUSY has fallen STATUS never shows BIST_DONE, BIST_PASS or BIST_REFUSED from
+before the command, and BIST_RUNNING keeps its value from before the write
+until the first snapshot after that.
 
 Status snapshot
 ---------------
@@ -493,9 +495,9 @@ until the request falls, and raises the acknowledge one cycle later. The ring
 copies only that held register, when its acknowledge synchronizer fires, so a
 changing counter cannot tear. A value read over the ring is at most about
 100 ns old. A ring reset clears the ring's copies, so LOST, BIST_FAIL and the
-BIST bits read 0 until the first snapshot after it, about 100 ns later. No
-snapshot crosses while the core is in reset, so the copies keep their values
-from before it until the first snapshot after it.
+BIST bits read 0 until the first snapshot after it, about 100 ns later.
+While the core is in reset, LOST, BIST_FAIL and the BIST bits read either
+their values from before it or 0, until the first snapshot after it.
 
 Memory BIST
 -----------
@@ -976,7 +978,8 @@ restart messages.
      - each reset alone and both together at their minimum lengths from a
        random start state, an access in the first cycle after each reset,
        resets in each cycle of a commit transfer, of the status snapshot and
-       of a BIST_START handshake (table below)
+       of a BIST_START handshake, a BIST_START written in core reset behind
+       a passing run (table below)
    * - ``mbist``
      - BIST pass, cycle count, restart, refusal; the power workload
    * - ``mbist_fault``
@@ -1046,6 +1049,11 @@ lengths are 32 core cycles for ``rst_n`` and 6 ring cycles for
    * - core reset after the copy
      - at 0, 2, 4, 6 and 8 core cycles after the restart message
      - COMMIT_DONE or CANCELLED
+   * - BIST_START in core reset
+     - a core reset 150 to 181 cycles after a passing BIST run, repeated
+       until STATUS reads 0x0000_0610 in it, then a BIST_START written
+     - 0x0000_0018 in three reads, BIST_DONE, BIST_PASS and BIST_REFUSED
+       cleared, CANCELLED set and BUSY low
    * - core reset in the status snapshot
      - after a ring reset that restarts the snapshot, at each of 40 core
        edges from the third after the ring edge that raises the request,
@@ -1115,7 +1123,7 @@ alone. The plan does not say how a core reset leaves the snapshot handshake,
 so the bench follows the snapshot only from a ring reset, which restarts it,
 up to the next core reset, and each step of the core reset sweep begins with
 a ring reset. In the sign-off bench run of this bench, the core resets met
-the seven snapshot phases 2, 2, 15, 5, 3, 8 and 5 times, the ring resets the
+the seven snapshot phases 2, 2, 14, 6, 3, 7 and 6 times, the ring resets the
 six ring phases 1, 1, 2, 2, 1 and 1 times, and the resets in a BIST_START its
 seven phases 3, 2, 2, 12, 3, 13 and 5 times. CANCELLED was set for the resets
 that applied up to the 27th core edge after the write, in phase 6, and clear

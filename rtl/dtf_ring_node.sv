@@ -279,7 +279,8 @@ module dtf_ring_node
 
   // STATUS SNAPSHOT
   // BIST state is not copied while a BIST_START is in flight, and its write clears every BIST bit but BIST_RUNNING,
-  // so once BUSY has fallen STATUS never shows the state from before that command.
+  // a start cancelled in core reset included. Once BUSY has fallen STATUS shows no BIST_DONE, BIST_PASS or
+  // BIST_REFUSED from before that command, and BIST_RUNNING keeps its earlier value until the next snapshot.
   assign snapshot_copy = snapshot_request && snapshot_acknowledge_sync;
 
   always_ff @(posedge ring_clock) begin
@@ -297,7 +298,7 @@ module dtf_ring_node
           bist_state <= snapshot_bist_state;
         end
       end
-      if (command_write && core_active_sync && !write_word[0] && write_word[1]) begin
+      if (command_write && !write_word[0] && write_word[1]) begin
         bist_state[3:1] <= '0;
       end
     end

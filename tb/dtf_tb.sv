@@ -1896,6 +1896,64 @@ module dtf_tb;
     wait_settled(3000, "after BIST");
   endtask
 
+  // A BIST_START written while CORE_IN_RESET is 1 is cancelled at once and must still clear BIST_DONE, BIST_PASS and
+  // BIST_REFUSED of the ring's copy. The copy keeps a passing run's bits into the reset only when no snapshot carries
+  // the core's reset values across as the reset begins, which happens in about half of the resets, so the reset is
+  // repeated behind a new run, at a varying distance from it, until STATUS reads 0x0000_0610 before the write.
+  localparam int BIST_IN_RESET_ATTEMPTS = 16;
+
+  task automatic bist_start_in_core_reset();
+    longint cycles;
+    bit [31:0] status;
+    bit [2:0][31:0] after;
+    int attempt;
+    int reads;
+    section("BIST_START written during a core reset");
+    idle_cycles(300);
+    attempt = 0;
+    do begin
+      attempt++;
+      if (attempt > BIST_IN_RESET_ATTEMPTS)
+        bench_fail($sformatf("STATUS never showed BIST_DONE and BIST_PASS beside CORE_IN_RESET in %0d core resets",
+                             BIST_IN_RESET_ATTEMPTS));
+      bist_run(cycles, status);
+      if (status != 32'h0000_0600)
+        bench_fail($sformatf("STATUS %08h after a passing BIST run", status));
+      idle_cycles(150 + pick(32));
+
+      @(negedge clk);
+      rst_n = 0;
+      reads = 0;
+      do begin
+        read_status(status);
+        reads++;
+        if (reads > 10)
+          bench_fail($sformatf("CORE_IN_RESET never rose (STATUS %08h)", status));
+      end while (!status[4]);
+      if (status != 32'h0000_0610 && status != 32'h0000_0010)
+        bench_fail($sformatf("STATUS %08h once CORE_IN_RESET rose behind a passing BIST run", status));
+      if (status == 32'h0000_0010) begin
+        @(negedge clk);
+        rst_n = 1;
+        wait_settled(3000, "core reset behind a BIST run");
+      end
+    end while (status != 32'h0000_0610);
+    $display("STATUS %08h before the BIST_START, in core reset attempt %0d", status, attempt);
+
+    ring_write(ADDR_STATUS, 32'h0000_0008);
+    ring_write(ADDR_COMMAND, 32'h0000_0002);
+    for (int i = 0; i < 3; i++)
+      read_status(after[i]);
+    if (after != {3{32'h0000_0018}})
+      bench_fail($sformatf("STATUS %08h, %08h, %08h after a BIST_START during a core reset, expected 00000018",
+                           after[0], after[1], after[2]));
+
+    @(negedge clk);
+    rst_n = 1;
+    wait_settled(3000, "core reset behind a cancelled BIST_START");
+    ring_write(ADDR_STATUS, 32'h0000_0008);
+  endtask
+
   task automatic test_resets();
     range_set_t first;
     range_set_t second;
@@ -1913,6 +1971,8 @@ module dtf_tb;
     bit [1:0] busy_seen;
     bit cancel_closed;
     int phase;
+    bist_start_in_core_reset();
+
     first = set_a();
     second = set_a(500);
     commit(first);
