@@ -14,8 +14,8 @@ SDC_FILES := $(wildcard $(ROOT)/constraints/*.sdc)
 SETUP := $(ROOT)/flow/setup.tcl
 OWN_CHECKS := scan_shift scan_shift_broken_chain xcheck vt_mix floorplan clock_tree stamp_wrap
 
-.PHONY: synth floorplan global place cts route eco swap hold final signoff own-checks $(addprefix own-,$(OWN_CHECKS)) ci-flow \
-  checks check-tests stage-checks clean FORCE
+.PHONY: synth floorplan global place cts route eco swap hold base change final signoff own-checks $(addprefix own-,$(OWN_CHECKS)) ci-flow \
+  checks check-tests change-tests stage-checks clean FORCE
 synth: $(B)/1_synth.v
 floorplan: $(B)/2_floorplan.odb
 global: $(B)/3_global.odb
@@ -25,8 +25,26 @@ route: $(B)/5_2_route.odb
 eco: $(B)/5_3_eco.odb
 swap: $(B)/5_4_swap.odb
 hold: $(B)/5_5_hold.odb
+change: $(B)/5_7_hold.odb
 final: $(B)/6_final.gds $(B)/6_final.reports $(B)/6_final.png
 ci-flow: $(B)/3_global.odb checks check-tests
+
+# BASE LAYOUT
+# A functional ECO starts from the routed database of BASE_COMMIT, which that commit's own flow builds in a checkout
+# of its own under BASE. The layout then takes the next-state logic of the registers in flow/eco_registers.txt from
+# the current RTL. With BASE_COMMIT empty, the flow builds the layout from the RTL.
+BASE_COMMIT ?= 11d11bb9159e0b90bf68aad725fd67e349db3ac7
+BASE ?= build/base
+BASE_BUILD := $(BASE)/build/flow/dtf
+ROUTED := $(if $(BASE_COMMIT),5_7_hold,5_5_hold)
+
+$(ROOT)/$(BASE)/flow/Makefile:
+	mkdir -p $(ROOT)/$(BASE)
+	git -C $(ROOT) archive $(BASE_COMMIT) | tar -x -C $(ROOT)/$(BASE)
+
+# The base's make decides alone what it rebuilds, so it gets none of this make's variables.
+base: $(ROOT)/$(BASE)/flow/Makefile
+	cd $(ROOT)/$(BASE) && env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES make -f flow/Makefile hold THREADS=$(THREADS)
 
 # STAGE FINGERPRINTS
 # Each stage depends on a hash of its inputs' content, which is rewritten only when it changes, so a stage runs again
@@ -95,8 +113,18 @@ $(B)/5_5_hold.hash: $(B)/5_4_swap.odb FORCE
 	  $(ROOT)/flow/eco_shift.tcl $(ROOT)/flow/eco_hold.tcl $(ROOT)/flow/eco_cells.tcl $(ROOT)/flow/eco_route.tcl \
 	  $(ROOT)/flow/eco_opens.tcl,)
 
-$(B)/6_final.hash: $(B)/5_5_hold.odb FORCE
-	$(call fingerprint,$(B)/5_5_hold.odb $(SETUP) $(ROOT)/flow/final.tcl $(ROOT)/flow/net_names.tcl,)
+$(B)/5_6_change.hash: base $(B)/1_synth.v FORCE
+	$(call fingerprint,$(ROOT)/$(BASE_BUILD)/5_5_hold.odb $(ROOT)/$(BASE_BUILD)/1_synth.v $(B)/1_synth.v $(SETUP) \
+	  $(ROOT)/flow/eco_registers.txt $(ROOT)/scripts/eco_patch.py $(ROOT)/flow/change.tcl $(ROOT)/flow/eco_cells.tcl \
+	  $(ROOT)/flow/eco_route.tcl $(ROOT)/flow/eco_opens.tcl,BASE_COMMIT=$(BASE_COMMIT))
+
+$(B)/5_7_hold.hash: $(B)/5_6_change.odb FORCE
+	$(call fingerprint,$(B)/5_6_change.odb $(SETUP) $(SDC_FILES) $(ROOT)/flow/extract.tcl $(ROOT)/flow/net_names.tcl \
+	  $(ROOT)/flow/eco_shift.tcl $(ROOT)/flow/eco_hold.tcl $(ROOT)/flow/eco_cells.tcl $(ROOT)/flow/eco_route.tcl \
+	  $(ROOT)/flow/eco_opens.tcl,)
+
+$(B)/6_final.hash: $(B)/$(ROUTED).odb FORCE
+	$(call fingerprint,$(B)/$(ROUTED).odb $(SETUP) $(ROOT)/flow/final.tcl $(ROOT)/flow/net_names.tcl,)
 
 # STAGES
 $(B)/1_synth.v: $(B)/1_synth.hash
@@ -148,18 +176,40 @@ $(B)/5_4_swap.odb: $(B)/5_4_swap.hash
 	  || { tail -20 $(B)/5_3_eco_extract.log; exit 1; }
 	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/eco_swap.tcl > $(B)/5_4_swap.log 2>&1 || { tail -20 $(B)/5_4_swap.log; exit 1; }
 
-# The hold stage routes only when it has added cells.
+# HOLD STAGES
+# A hold stage delays the endpoints that the routed database before it leaves short of hold, and routes only when it
+# has added cells.
+define hold_stage
+	$(TOOL_ENV) STAGE=$(2) $(OPENROAD) flow/extract.tcl > $(B)/$(2)_extract.log 2>&1 \
+	  || { tail -20 $(B)/$(2)_extract.log; exit 1; }
+	rm -f $(B)/$(1)_access.txt $(B)/$(1)_route_*.log $(B)/$(1)_shift.txt $(B)/$(1)_placed.odb
+	$(TOOL_ENV) ROUTED=$(2) ECO=$(1) $(OPENROAD) flow/eco_shift.tcl > $(B)/$(1)_shift.log 2>&1 \
+	  || { tail -20 $(B)/$(1)_shift.log; exit 1; }
+	$(TOOL_ENV) ROUTED=$(2) ECO=$(1) $(TIME) $(OPENROAD) flow/eco_hold.tcl > $(B)/$(1).log 2>&1 \
+	  || { tail -20 $(B)/$(1).log; exit 1; }
+	if [ -f $(B)/$(1)_placed.odb ]; then $(call eco_route,$(1),$(3)); fi
+endef
+
 $(B)/5_5_hold.odb: $(B)/5_5_hold.hash
-	$(TOOL_ENV) STAGE=5_4_swap $(OPENROAD) flow/extract.tcl > $(B)/5_4_swap_extract.log 2>&1 \
-	  || { tail -20 $(B)/5_4_swap_extract.log; exit 1; }
-	rm -f $(B)/5_5_hold_access.txt $(B)/5_5_hold_route_*.log $(B)/5_5_hold_shift.txt $(B)/5_5_hold_placed.odb
-	$(TOOL_ENV) ROUTED=5_4_swap ECO=5_5_hold $(OPENROAD) flow/eco_shift.tcl > $(B)/5_5_hold_shift.log 2>&1 \
-	  || { tail -20 $(B)/5_5_hold_shift.log; exit 1; }
-	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/eco_hold.tcl > $(B)/5_5_hold.log 2>&1 || { tail -20 $(B)/5_5_hold.log; exit 1; }
-	if [ -f $(B)/5_5_hold_placed.odb ]; then $(call eco_route,5_5_hold,5_3_eco); fi
+	$(call hold_stage,5_5_hold,5_4_swap,5_3_eco)
+
+# FUNCTIONAL ECO
+# The base's last route had no violation left where it ran, so its report stands in for the previous route's.
+$(B)/5_6_change.odb: $(B)/5_6_change.hash
+	mkdir -p $(B)/reports
+	cp $(ROOT)/$(BASE_BUILD)/reports/5_5_hold_drc.rpt $(B)/reports/5_5_hold_drc.rpt
+	cd $(ROOT) && $(PYTHON_EXE) scripts/eco_patch.py $(BASE_BUILD)/1_synth.v $(BUILD)/1_synth.v flow/eco_registers.txt \
+	  $(B)/5_6_change_patch.tcl
+	rm -f $(B)/5_6_change_access.txt $(B)/5_6_change_route_*.log
+	$(TOOL_ENV) BASE_BUILD=$(BASE_BUILD) $(TIME) $(OPENROAD) flow/change.tcl > $(B)/5_6_change.log 2>&1 \
+	  || { tail -20 $(B)/5_6_change.log; exit 1; }
+	$(call eco_route,5_6_change,5_5_hold)
+
+$(B)/5_7_hold.odb: $(B)/5_7_hold.hash
+	$(call hold_stage,5_7_hold,5_6_change,5_6_change)
 
 $(B)/6_final.odb: $(B)/6_final.hash
-	$(TOOL_ENV) $(TIME) $(OPENROAD) flow/final.tcl > $(B)/6_final.log 2>&1 || { tail -20 $(B)/6_final.log; exit 1; }
+	$(TOOL_ENV) ROUTED=$(ROUTED) $(TIME) $(OPENROAD) flow/final.tcl > $(B)/6_final.log 2>&1 || { tail -20 $(B)/6_final.log; exit 1; }
 	tclsh $(ROOT)/scripts/vt_mix.tcl $(B)/6_final.v > $(B)/6_final.vt_mix || { cat $(B)/6_final.vt_mix; exit 1; }
 	cat $(B)/6_final.vt_mix
 
@@ -276,6 +326,12 @@ check-tests: $(B)/3_global.odb
 	  tests/cases/stage_check_delay_cell.tcl > $(B)/stage_check_delay_cell.log 2>&1; then exit 1; fi
 	grep -q "stage check: 4_1_cts func SS delay cells (HB1xp67 to HB4xp67): 1 (bound at most 0, .*) FAIL" \
 	  $(B)/stage_check_delay_cell.log
+
+# The patch must refuse a register list whose logic the RTL change leaves alone.
+change-tests: $(B)/1_synth.v
+	if cd $(ROOT) && $(PYTHON_EXE) scripts/eco_patch.py $(BUILD)/1_synth.v $(BUILD)/1_synth.v flow/eco_registers.txt \
+	  $(B)/change_unchanged.tcl > $(B)/change_unchanged.log 2>&1; then exit 1; fi
+	grep "eco patch: no register of the list changed" $(B)/change_unchanged.log
 
 # SIGN-OFF
 # The build to GDS, the project's own checks on the final layout and the sign-off command. Every part runs, and the

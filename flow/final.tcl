@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-read_db $build/5_5_hold.odb
+read_db $build/$::env(ROUTED).odb
 set block [ord::get_db_block]
 
 source flow/net_names.tcl
