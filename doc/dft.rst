@@ -7,11 +7,12 @@ March C- test on all 24 register files at once. Scan runs in ``shift`` mode,
 BIST in function mode at the full clock, started and read over the register
 ring.
 
-The chain figures come from route 15 (runs/route15.rst), release 1.2: its
+The chain figures come from route 16 (runs/route16.rst), release 1.3: its
 final database, read by scripts/scan_chains.tcl into the chain list that
-``make views`` writes as build/views/dtf_scan_chains.txt. The BIST figures
-come from the sign-off bench of route 15, which ran ``mbist`` and
-``mbist_fault`` on the RTL, and of route 10 where this note says so.
+``make views`` writes as build/views/dtf_scan_chains.txt, which equals
+route 15's. The BIST figures come from the sign-off bench of route 16,
+which ran ``mbist`` and ``mbist_fault`` on the RTL, and of route 10 where
+this note says so.
 
 Scan chains
 -----------
@@ -272,7 +273,7 @@ The March takes 1,280 cycles. The run then writes zero to every table word
 reset: queues empty, ranges disabled until the next commit. The bench run
 ``mbist`` measured 1,420 core cycles from the BIST_START write to the stamp
 of the restart message, against the limit of 2,000: the March, the clear,
-and 12 cycles for the ring-to-core request and the register steps (route 15's
+and 12 cycles for the ring-to-core request and the register steps (route 16's
 sign-off bench run, ``FIGURE bist_cycles 1420``, as in routes 3, 6 and 10).
 
 Starting and reading BIST
@@ -324,7 +325,8 @@ A run goes as follows.
 2. Write BIST_START. BUSY is set from the write until the synchronized
    acknowledge has fallen, and writes to the range registers and COMMAND are
    refused meanwhile (WRITE_REFUSED). The write clears BIST_DONE, BIST_PASS
-   and BIST_REFUSED.
+   and BIST_REFUSED, also when CORE_IN_RESET is 1 and the start is
+   cancelled.
 3. Read STATUS until BUSY and BIST_RUNNING are 0 and BIST_DONE is 1.
    BIST_RUNNING covers the March and the closing clear. The BIST bits and
    BIST_FAIL come over a status snapshot and are at most about 100 ns old.
@@ -361,7 +363,7 @@ by m and STATUS showing BIST_DONE without BIST_PASS. A run with good macros
 must end with BIST_FAIL at 0 and BIST_PASS set. Three more rounds reset the
 core in the middle of a failing run and check that BIST_FAIL and the BIST
 bits of STATUS read 0 afterwards, and that a clean run then passes. In
-route 15's sign-off bench run every one of these held:
+route 16's sign-off bench run every one of these held:
 
 .. list-table::
    :header-rows: 1

@@ -7,10 +7,11 @@ sends timestamped trace messages to the trace encoder that sits in its
 northeast notch, and is programmed over a register ring on its south edge.
 This note gives what the chip needs to place, connect, supply and time it.
 
-Every figure here comes from route 15 (runs/route15.rst), which is release
-1.2: from its final database, from its sign-off run, which ended SIGNOFF
-PASS and recorded runs/signoff.csv, or from ``make views`` run on that
-database and that sign-off output. The flop clock arrivals were
+Every figure here comes from route 16 (runs/route16.rst), which is release
+1.3, release 1.2's layout with a functional ECO in the ring node: from its
+final database, from its release run, which ended SIGNOFF PASS, or from
+``make views`` run on that database and on a
+sign-off run of its parasitics and slack alone. The flop clock arrivals were
 measured on the same final database, and where a figure comes from an
 earlier run this note names the run. Figures marked (est.) rest on the
 register files' typical-only timing views or on their stated power.
@@ -52,8 +53,8 @@ bad case from tests/cases.
      - OpenROAD: a parent holding the block alone is linked to the
        abstract and timed on both models
    * - ``dtf.v``, ``dtf_physical.v``
-     - final netlist without (87,290 cells, the register files included),
-       and with, the physical-only cells (563,652 cells with fillers and
+     - final netlist without (87,299 cells, the register files included),
+       and with, the physical-only cells (563,643 cells with fillers and
        taps), the second with supply connections
      - OpenROAD (OpenSTA): linked to the kit, ports and cell counts equal
        the database's, every logic cell has a timing view
@@ -69,10 +70,10 @@ bad case from tests/cases.
      - the 16 scan chains in shift order (see doc/dft.rst)
      - OpenSTA: every link traced back in ``dtf.v``
 
-In route 15 every read-back check passed. The parasitics check found no net
+In route 16 every read-back check passed. The parasitics check found no net
 partly annotated, and 1,522 drivers without parasitics, none of which drives
 a load. The ASAP7 extraction has one rule set, so the three SPEF files are
-the same extraction. Route 15's three are equal byte for byte, and equal
+the same extraction. Route 16's three are equal byte for byte, and equal
 the flow's own 6_final.spef but for its date line. Sign-off writes the
 constraints it has read in ns, which a timer with the kit's ps libraries
 would take as ps, so each SDC view is read in ns and written again in the
@@ -83,7 +84,7 @@ Outline
 
 The die is an L. Its bounding box is the LEF macro's size, and the
 northeast notch belongs to the trace encoder. The figures are those of
-route 15's abstract and floor plan log.
+route 16's abstract, which equals route 15's, and the floor plan log.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +116,7 @@ Signal pins stand on the outline: horizontal ones on M4 on the west edge and
 the notch's west edge, vertical ones on M5 on the south edge and the notch's
 south edge. Each is 0.024 um wide and 0.4 um deep. Store pins stand 0.192 um
 apart, but for 14 steps of 0.144 um in each port (15 in ``st3_*``). The
-spans below are pin centres from route 15's build/views/dtf_pins.txt.
+spans below are pin centres from route 16's build/views/dtf_pins.txt.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +185,7 @@ Supply
 
 VDD and VSS are pins on the block's M8 and M9 mesh. Every strap is 2.0 um
 wide, and the straps of the two rails alternate. The table is read from
-route 15's abstract.
+route 16's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -222,8 +223,8 @@ and rows 50 um apart, which is the specification's densest feed. VDD has
 five columns and VSS five, and the notch takes the upper rows of the two
 eastern columns, so each rail has 16 feeds.
 The table gives the feed points and the current that each one gave in
-route 15, from ``tclsh scripts/feed_currents.tcl`` on the ir folder of its
-sign-off run. Each rail carries 282.7 mA (est.), and all currents are
+route 16, from ``tclsh scripts/feed_currents.tcl`` on the ir folder of its
+release run. Each rail carries 282.7 mA (est.), and all currents are
 estimates.
 
 .. list-table::
@@ -297,11 +298,11 @@ estimates.
      - 
 
 The feeds along y = 15 um carry the most, since 18 of the 24 register
-files stand along the south edge. With these feeds route 15 dropped 1.50% on
-VDD and 1.56% on VSS (est.), within the specification's 3%, the worst at
-``u_bank6.u_sq_lo.u_ram`` and ``u_bank6.u_lvt.u_ram``. Route 14 (release
-1.1) dropped the same, with feed currents that differ from route 15's by
-0.1 mA at eleven feeds and are equal at the others.
+files stand along the south edge. With these feeds route 16 dropped 1.50% on VDD and 1.56% on
+VSS (est.), within the specification's 3%, the worst at
+``u_bank6.u_sq_lo.u_ram`` and ``u_bank6.u_lvt.u_ram``. Route 15 (release
+1.2) dropped 1.50% on VDD and 1.56% on VSS with the same current at every
+feed.
 
 Clocks
 ------
@@ -326,7 +327,7 @@ at the port and without derates, which the chip adds. Sign-off's mean
 arrival at the registers includes the BUFx4 that the constraints put at each
 input and the 5% derates, and takes each register midway between its early
 and its late arrival. The port budgets count from that mean arrival. All
-figures in the table are route 15's, function mode, rising edge.
+figures in the table are route 16's, function mode, rising edge.
 
 .. list-table::
    :header-rows: 1
@@ -350,21 +351,21 @@ figures in the table are route 15's, function mode, rising edge.
      - 276.2 ps
      - 226.7 ps
    * - ``ring_clk``, SS
-     - 139.2 ps
-     - 169.7 ps
-     - 149.9 ps
-     - 197.8 ps
-     - 172.5 ps
+     - 139.3 ps
+     - 169.8 ps
+     - 150.0 ps
+     - 197.9 ps
+     - 172.7 ps
    * - ``ring_clk``, FF
-     - 87.4 ps
+     - 87.5 ps
      - 108.8 ps
-     - 89.8 ps
-     - 121.7 ps
-     - 104.2 ps
+     - 89.9 ps
+     - 121.8 ps
+     - 104.3 ps
 
-Model figures are read from route 15's ``dtf_func_SS.lib`` and
+Model figures are read from route 16's ``dtf_func_SS.lib`` and
 ``dtf_func_FF.lib``. The flop figures come from the own check
-``clock_tree`` on route 15's final database, which reads the flow's
+``clock_tree`` on route 16's final database, which reads the flow's
 6_final.spef in a session of one corner under the function constraints, so
 with the BUFx4 at the clock ports and the 5% derates
 (build/flow/dtf/reports). The earliest ``clk`` flop is
@@ -373,15 +374,18 @@ with the BUFx4 at the clock ports and the 5% derates
 earliest and latest ``ring_clk`` flops are
 ``u_ring.u_registers.ranges[286]`` and ``u_ring.ring_out_data[1]``. The
 models' clock tree paths were not compared with the flops' arrivals without
-the driving cell and the derates in route 15.
+the driving cell and the derates in route 16. The ECO moved the
+``ring_clk`` figures by 0.1 ps from route 15's and left the ``clk`` ones as
+they were.
 
-The mean arrivals are sign-off's ``clock_arrival`` figures of route 15, and
-the mean over the flops of the own check agrees within 0.1 ps. At TT
-sign-off gives 274.2 ps for ``clk`` and 128.8 ps for ``ring_clk``. The
+The mean arrivals are sign-off's ``clock_arrival`` figures of route 16, and
+the mean over the flops of the own check was not computed again for
+route 16. At TT
+sign-off gives 274.2 ps for ``clk`` and 128.9 ps for ``ring_clk``. The
 ``clk`` port registers stand within 20.9 ps of the mean at SS, 16.8 ps at
 TT and 15.4 ps at FF. The furthest is ``u_arb.output_data_q[62]``, late,
 at SS and ``u_bank2.message[18]``, early, at TT and FF. The ``ring_clk``
-port registers stand within 11.2 ps of their mean at SS.
+port registers stand within 11.1 ps of their mean at SS.
 
 The chip should time the block on propagated clocks. With ideal clocks
 OpenSTA takes the model's clock tree path off every clock-to-output arc, and
@@ -512,15 +516,15 @@ Timing models
 - The models carry no on-chip-variation derate, which the chip's
   constraints add, as they do no driving cell or load at the ports.
 - VDD and VSS are power and ground pins. An output's pin capacitance is the
-  block's own net behind the pin (12.2 fF on ``tr_valid`` in route 15's
+  block's own net behind the pin (12.2 fF on ``tr_valid`` in route 16's
   models), which a parent adds to its load.
 - ``st<p>_addr[2:0]`` have no arcs. ``test_mode`` and ``scan_en`` have none,
   being held by case analysis in function mode, so ``shift`` and ``bist``
   are timed on the netlist with the SPEF and the SDC views.
-- In route 15's views check the latest clock-to-output is 584.7 ps after
+- In route 16's views check the latest clock-to-output is 584.7 ps after
   the clock at SS and 343.0 ps at FF, with propagated clocks.
 - The block's own hold margin is thin at FF: 8.0 ps in function mode and
-  8.0 ps in shift in route 15's sign-off. The models do not show it. A chip
+  8.0 ps in shift in route 16's sign-off. The models do not show it. A chip
   that times the block flat, with its own clock arrivals at the pins, should
   check hold inside the block again.
 
