@@ -30,10 +30,10 @@ final: $(B)/6_final.gds $(B)/6_final.reports $(B)/6_final.png
 ci-flow: $(B)/3_global.odb checks check-tests
 
 # BASE LAYOUT
-# A functional ECO starts from the routed database of BASE_COMMIT, which that commit's own flow builds in a checkout
-# of its own under BASE. The layout then takes the next-state logic of the registers in flow/eco_registers.txt from
-# the current RTL. With BASE_COMMIT empty, the flow builds the layout from the RTL.
-BASE_COMMIT ?= 11d11bb9159e0b90bf68aad725fd67e349db3ac7
+# The flow builds the layout from the RTL. Given BASE_COMMIT, it makes a functional ECO instead: it starts from the
+# routed database of that commit, which the commit's own flow builds in a checkout of its own under BASE, and takes the
+# next-state logic of the registers in flow/eco_registers.txt from the current RTL.
+BASE_COMMIT ?=
 BASE ?= build/base
 BASE_BUILD := $(BASE)/build/flow/dtf
 ROUTED := $(if $(BASE_COMMIT),5_7_hold,5_5_hold)

@@ -185,12 +185,3 @@ sources.VSS = [
   ["M9", 219.78, 65.0],
 ]
 
-# FUNCTIONAL ECO
-# The layout is release 1.2's routed database with the functional ECO of flow/change.tcl and a hold stage after it.
-# Only the cells that the ECO removes may leave or move.
-[frozen]
-start = "build/base/build/flow/dtf/5_5_hold.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_131153_", "_131154_", "_131157_", "_135634_", "eco_shift_delay_18296", "eco_shift_delay_18297",
-  "eco_shift_delay_18326", "eco_shift_delay_18327", "eco_shift_delay_18386", "hold16716", "hold16717"]
-reason = "the ECO removes the changed registers' former next-state logic and the delay cells in front of their pins"
