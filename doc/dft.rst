@@ -7,10 +7,13 @@ March C- test on all 24 register files at once. Scan runs in ``shift`` mode,
 BIST in function mode at the full clock, started and read over the register
 ring.
 
-The chain figures come from route 16 (runs/route16.rst), release 1.3: its
-final database, read by scripts/scan_chains.tcl into the chain list that
-``make views`` writes as build/views/dtf_scan_chains.txt, which equals
-route 15's. The BIST figures come from the sign-off bench of route 16,
+The chain figures come from route 17 (runs/route17.rst), release 1.3
+built from the RTL: its final database, read by scripts/scan_chains.tcl
+into the chain list that ``make views`` writes as
+build/views/dtf_scan_chains.txt. Its chain lines, with their lengths,
+latches and inversions, equal route 16's, and the ring flops fall
+otherwise among chains 0 to 5. The BIST figures come from the sign-off
+bench of route 16,
 which ran ``mbist`` and ``mbist_fault`` on the RTL, and of route 10 where
 this note says so.
 
@@ -45,37 +48,37 @@ flop's scan enable comes straight from ``scan_en`` through buffers.
      - ``scan_in[0]``, ``scan_out[0]``
      - 1,049
      - 2
-     - 26
+     - 11
      - inverted
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 1,049
      - 2
-     - 37
+     - 57
      - inverted
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - 1,048
      - 2
-     - 103
+     - 84
      - equal
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 1,049
      - 2
-     - 143
+     - 170
      - inverted
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - 1,049
      - 2
-     - 180
+     - 182
      - inverted
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - 1,049
      - 2
-     - 97
+     - 82
      - inverted
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
@@ -216,7 +219,11 @@ shift does not see.
 Route 15 (release 1.2) stitches the flops of one clock gate in a row and
 carries 12 lockup latches, on chains 0 to 5. Its own check ``scan_shift``
 passed through all 16 chains and its bad case failed as it must, and its
-sign-off met hold in shift by 22.15 ps at SS and 8.03 ps at FF.
+sign-off met hold in shift by 22.15 ps at SS and 8.03 ps at FF. Route 17
+(release 1.3) carries the same 12 latches on chains 0 to 5. Its own check
+``scan_shift`` passed through all 16 chains and its bad case failed as it
+must, and its sign-off met hold in shift by 18.10 ps at SS and 4.10 ps at
+FF, the latter on the ring input ``ring_in_data[0]``.
 No capture mode (``test_mode`` 1, ``scan_en`` 0) is constrained, and no
 pattern set has been generated.
 

@@ -7,13 +7,15 @@ sends timestamped trace messages to the trace encoder that sits in its
 northeast notch, and is programmed over a register ring on its south edge.
 This note gives what the chip needs to place, connect, supply and time it.
 
-Every figure here comes from route 16 (runs/route16.rst), which is release
-1.3, release 1.2's layout with a functional ECO in the ring node: from its
-final database, from its release run, which ended SIGNOFF PASS, or from
-``make views`` run on that database and on a
-sign-off run of its parasitics and slack alone. The flop clock arrivals were
-measured on the same final database, and where a figure comes from an
-earlier run this note names the run. Figures marked (est.) rest on the
+The outline, pins, supply straps and feed currents come from route 17
+(runs/route17.rst), release 1.3: from its abstract, pin list and the ir
+folder of its ``make signoff`` run. The views' read-back results, netlist
+counts, timing models and clock figures come from route 16
+(runs/route16.rst), which carried release 1.3's RTL as a functional ECO on
+release 1.2's layout and is not a release: from its final database, its
+release run, which ended SIGNOFF PASS, and ``make views`` on that database.
+Route 17's abstract and pin list equal route 16's. Where a figure comes
+from an earlier run this note names the run. Figures marked (est.) rest on the
 register files' typical-only timing views or on their stated power.
 
 Hand-off views
@@ -84,7 +86,8 @@ Outline
 
 The die is an L. Its bounding box is the LEF macro's size, and the
 northeast notch belongs to the trace encoder. The figures are those of
-route 16's abstract, which equals route 15's, and the floor plan log.
+route 17's abstract, which equals routes 15's and 16's byte for byte, and
+the floor plan log.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +119,8 @@ Signal pins stand on the outline: horizontal ones on M4 on the west edge and
 the notch's west edge, vertical ones on M5 on the south edge and the notch's
 south edge. Each is 0.024 um wide and 0.4 um deep. Store pins stand 0.192 um
 apart, but for 14 steps of 0.144 um in each port (15 in ``st3_*``). The
-spans below are pin centres from route 16's build/views/dtf_pins.txt.
+spans below are pin centres from route 17's build/views/dtf_pins.txt, which
+equals route 16's.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +189,7 @@ Supply
 
 VDD and VSS are pins on the block's M8 and M9 mesh. Every strap is 2.0 um
 wide, and the straps of the two rails alternate. The table is read from
-route 16's abstract.
+route 17's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +227,8 @@ and rows 50 um apart, which is the specification's densest feed. VDD has
 five columns and VSS five, and the notch takes the upper rows of the two
 eastern columns, so each rail has 16 feeds.
 The table gives the feed points and the current that each one gave in
-route 16, from ``tclsh scripts/feed_currents.tcl`` on the ir folder of its
-release run. Each rail carries 282.7 mA (est.), and all currents are
+route 17, from ``tclsh scripts/feed_currents.tcl`` on the ir folder of its
+``make signoff`` run. Each rail carries 282.7 mA (est.), and all currents are
 estimates.
 
 .. list-table::
@@ -238,15 +242,15 @@ estimates.
      - y = 165 um
    * - VDD
      - 11.18
-     - 5.6 mA
+     - 5.7 mA
      - 5.2 mA
      - 5.4 mA
      - 6.8 mA
    * - VDD
      - 65.18
      - 30.9 mA
-     - 9.1 mA
-     - 9.3 mA
+     - 9.0 mA
+     - 9.2 mA
      - 30.6 mA
    * - VDD
      - 119.18
@@ -257,7 +261,7 @@ estimates.
    * - VDD
      - 173.18
      - 37.1 mA
-     - 14.3 mA
+     - 14.2 mA
      - 
      - 
    * - VDD
@@ -268,14 +272,14 @@ estimates.
      - 
    * - VSS
      - 4.43
-     - 5.2 mA
-     - 4.8 mA
+     - 5.3 mA
+     - 4.7 mA
      - 4.6 mA
      - 5.5 mA
    * - VSS
      - 58.43
      - 25.0 mA
-     - 9.4 mA
+     - 9.3 mA
      - 9.2 mA
      - 27.6 mA
    * - VSS
@@ -298,11 +302,10 @@ estimates.
      - 
 
 The feeds along y = 15 um carry the most, since 18 of the 24 register
-files stand along the south edge. With these feeds route 16 dropped 1.50% on VDD and 1.56% on
-VSS (est.), within the specification's 3%, the worst at
-``u_bank6.u_sq_lo.u_ram`` and ``u_bank6.u_lvt.u_ram``. Route 15 (release
-1.2) dropped 1.50% on VDD and 1.56% on VSS with the same current at every
-feed.
+files stand along the south edge. With these feeds route 17 dropped 1.50%
+on VDD and 1.56% on VSS (est.), within the specification's 3%. Route 16
+dropped the same, and its feeds differed from route 17's by 0.1 mA at
+most.
 
 Clocks
 ------

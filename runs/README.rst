@@ -12,7 +12,7 @@ database, function mode with ``scan_en`` free, before the ECO stage and
 after the ECO's repair with the new nets estimated. Routes 5 to 10 are
 sign-off's. Route 11's are the flow's after its repair on the global
 routes, and those of routes 12 and 13 the flow's final reports, one corner
-each. Routes 14 to 16 are sign-off's.
+each. Routes 14 to 17 are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -246,7 +246,8 @@ each. Routes 14 to 16 are sign-off's.
      - router 0, ECO route in one attempt
      - 87,266 cells
    * - route 16
-     - release 1.3, a functional ECO on route 15's routed database
+     - release 1.3's RTL as a functional ECO on route 15's routed database,
+       not a release
      - GDS, whole sign-off, release run and views
      - +9.6
      - 0
@@ -254,6 +255,15 @@ each. Routes 14 to 16 are sign-off's.
      - 0
      - router 0, change and hold routes in one attempt each
      - 87,275 cells
+   * - route 17
+     - release 1.3, built from an empty folder
+     - GDS, ``make signoff``
+     - +7.2
+     - 0
+     - +4.1 (shift, FF)
+     - 0
+     - router 0, ECO and hold routes in one attempt each
+     - 87,160 cells
 
 Records
 -------
@@ -265,7 +275,7 @@ Records
   each changed.
 - release.rst: route 3, the first ``make signoff`` from a clean checkout,
   and route 4, which takes the flow's later changes as far as global route.
-- route.png: the final layout picture of the latest release, route 16's,
+- route.png: the final layout picture of the latest release, route 17's,
   written by flow/picture.tcl and reduced by ``make pictures``.
 - route4.rst: route 4 to detailed route and the ECO stage, with the traps
   that the stage met on the routed database.
@@ -313,7 +323,10 @@ Records
   the final layout, the ECO route's keep-out at the notch's edge, its
   sign-off run, release runs and views, with its layout picture
   (route15.png).
-- route16.rst: route 16, release 1.3's functional ECO on route 15's routed
-  database, its hold stage, sign-off run, release run and views.
-- signoff.csv: the main figures of route 15's sign-off run, written by
-  ``signoff run --record``, against which route 16's release run passed.
+- route16.rst: route 16, release 1.3's RTL as a functional ECO on route
+  15's routed database, its hold stage, sign-off run, release run and
+  views.
+- route17.rst: route 17, release 1.3 from an empty build folder through
+  ``make signoff``, and why it replaced the functional ECO.
+- signoff.csv: the main figures of route 17's sign-off run, written by
+  ``signoff run --record`` in its ``make signoff``.

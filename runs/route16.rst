@@ -1,10 +1,12 @@
 Route 16
 ========
 
-Route 16 is release 1.3's layout. It takes release 1.2's routed database
-(route 15) and gives three registers of the ring node the next-state logic
-of the changed RTL by a functional ECO, then runs a hold stage and the final
-stage. Nothing before the ECO was built again.
+Route 16 lays out release 1.3's RTL as a functional ECO. It takes release
+1.2's routed database (route 15) and gives three registers of the ring node
+the next-state logic of the changed RTL, then runs a hold stage and the
+final stage. Nothing before the ECO was built again. No ``make signoff``
+of it passed from an empty build folder, so it is not a release, and
+route 17 builds release 1.3 from the RTL instead.
 
 The change
 ----------
@@ -189,6 +191,10 @@ Not checked
 
 - runs/signoff.csv was not renewed, since the recording run was killed. It
   holds route 15's figures, which route 16's are within.
+- No build of route 16 started from an empty folder. Release 1.2's stages
+  came from route 15's build and the ECO's from this route's, so the
+  frozen check's 11 allowed cells, named by route 15's repair stages, were
+  never met in a second build of release 1.2.
 - The patch's refusal of a base cell whose function differs from its
   twin's has not met a bad case.
 - The change stage's route reran the router's first passes over every tile.
