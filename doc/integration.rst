@@ -14,7 +14,8 @@ counts, timing models and clock figures come from route 16
 (runs/route16.rst), which carried release 1.3's RTL as a functional ECO on
 release 1.2's layout and is not a release: from its final database, its
 release run, which ended SIGNOFF PASS, and ``make views`` on that database.
-Route 17's abstract and pin list equal route 16's. Where a figure comes
+Route 17's abstract and pin list equal route 16's, and its views passed
+every read-back check. Where a figure comes
 from an earlier run this note names the run. Figures marked (est.) rest on the
 register files' typical-only timing views or on their stated power.
 

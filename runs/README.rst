@@ -257,7 +257,7 @@ each. Routes 14 to 17 are sign-off's.
      - 87,275 cells
    * - route 17
      - release 1.3, built from an empty folder
-     - GDS, ``make signoff``
+     - GDS, ``make signoff`` and views
      - +7.2
      - 0
      - +4.1 (shift, FF)

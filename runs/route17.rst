@@ -224,11 +224,15 @@ and the earliest at 284.0 ps. The scan chain list of route 17 has the same
 chain lines as route 16's, the abstract and the pin list equal route 16's,
 and the feed currents differ from route 16's by 0.1 mA at most.
 
+``make views SIGNOFF_OUT=build/signoff/dtf -j4`` in the same clone then
+built every view from this database and sign-off run and passed all 15
+read-back checks in 11 minutes.
+
 Not checked
 -----------
 
-- The release run at release 1.3's commit and ``make views`` on this
-  database had not run when this record was written.
+- The release run at release 1.3's commit had not run when this record was
+  written.
 - The stage checks' misses, the later ``clk`` tree and the shift hold
   figure on ``ring_in_data[0]`` were not traced to a cause.
 - We did not find why placement and the tree took 1.5 to 1.8 times route
